@@ -1,0 +1,269 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : design specification of the trigger sorter
+.. ----------------------------------------------------------------------------
+
+======================================
+Cordillera-STS design specification
+======================================
+
+Cordillera-STS keeps the resting stop and if-touched orders of one matching
+core in hardware heaps and releases them in trigger order as prices trade. It
+is built for ASAP7 at a 900 MHz core clock. The block ``sts_top`` holds eight
+identical lane partitions (``sts_lane``), each bound to one contract, and the
+shared logic that binds commands and events to lanes, merges releases,
+configures the lanes and carries a neighbour's stream across the die. The
+ports, formats, registers and ordering rules are given in the interface
+specification. This document describes how the design meets them.
+
+1 Lane
+======
+
+1.1 Heaps
+---------
+
+Each lane holds two heaps, one per side. Both are min-heaps on the key (offset,
+then sequence). The fall side stores its offset complemented, so that its
+highest trigger is its smallest key. A heap is four-ary with ``LEVELS`` levels
+(6 by default, 5 allowed), so level L holds 4\ :sup:`L` slots and a full
+six-level heap holds 1,365.
+
+Every slot holds one order or is empty. The slot format of levels 3 to 5 is
+below. Levels 0 to 2 are flops and widen the vacancy field to the size of
+their subtree (11, 9 and 7 bits).
+
+=======  =====  ===========================================================
+bits     field  meaning
+=======  =====  ===========================================================
+63:44    price  offset, complemented on the fall side
+43:20    seq    sequence
+19:9     hndl   handle
+8:5      gen    generation when inserted
+4:0      vac    free slots in the subtree rooted here, this slot included
+=======  =====  ===========================================================
+
+A slot is empty when its vacancy equals the size of its subtree (1,365, 341,
+85, 21, 5 and 1 from level 0 down). An empty slot always has an empty subtree,
+so an empty slot compares above every order. The side is full when the root's
+vacancy is 0, and its occupancy is 1,365 minus that vacancy.
+
+1.2 Storage
+-----------
+
+Each side stores its levels as below. A family is the four children of one
+node, and each memory row holds one family, so a single read returns all four
+children of a node. Node n of level L has its children in row n of level L+1.
+
+=======  ======  ==============================  =============
+level    slots   storage                         rows used
+=======  ======  ==============================  =============
+0        1       flops
+1        4       flops, one clock gate
+2        16      flops, one clock gate a family
+3        64      ``fakeram7_64x256``             16 of 64
+4        256     ``fakeram7_64x256``             64 of 64
+5        1,024   two ``fakeram_256x128``         256 of 256
+gen      2,048   ``fakeram7_256x32``             256 of 256
+=======  ======  ==============================  =============
+
+Level 5 keeps slots 0 and 1 of a family in one macro and slots 2 and 3 in the
+other. The generation table keeps eight 4-bit generations a row, handle h in
+row h[10:3] at bits 4·h[2:0] + 3 to 4·h[2:0]. Every macro is single-port
+without a write mask, so every write is a whole row. After reset the lane
+writes every row of every macro (256 cycles), with all slots empty and all
+generations 0, before it sets its ready status.
+
+1.3 Operations
+--------------
+
+A side's heap performs five kinds of operation, each passing one level per
+cycle from the root down. Stage L works on one node p of level L.
+
+======  =====================================================================
+op      at node p
+======  =====================================================================
+insert  if p is empty, p takes the incoming order and the operation carries
+        nothing further; otherwise p keeps the smaller of its own key and the
+        incoming key, the larger is carried down, and the operation descends
+        into the lowest-numbered child whose vacancy is not 0; p's vacancy
+        falls by 1
+pop     p is the hole: it takes the smallest child and the operation descends
+        into that child; if every child is empty, p becomes empty; p's vacancy
+        rises by 1; stage 0 gives the old root to the ingress
+delete  above the target level, p's vacancy rises by 1 and the operation
+        descends along the target's path; at the target, p is given to the
+        ingress and becomes the hole, as for a pop
+probe   above the target level nothing changes; at the target, p is given to
+        the ingress unchanged
+none    nothing
+======  =====================================================================
+
+A target is a level and a node index within it. The path to node n of level
+T passes node n >> 2(T - L) at level L.
+
+1.4 Level pipeline
+------------------
+
+Each side issues at most one operation every two cycles, always on one parity
+of the cycle count: the rise side on even cycles and the fall side on odd
+cycles. An operation issued in cycle c is in stage L in cycle c + L.
+
+Stage L reads the family of p's children in its own cycle and selects among
+them. For a memory level the read is synchronous, so the address is the child
+index chosen by stage L - 1 in the cycle before, taken straight from that
+stage's select logic. The row of level L that holds p was read for stage L - 1
+one cycle earlier and is kept in a row register. Stage L writes p's new value
+into that row and puts the row with its address into a pending-write
+register, and the memory is written from it in the next cycle. The schedule
+of one operation issued in cycle c, for a memory level L, is below.
+
+===========  ======================================================
+edge         level L memory
+===========  ======================================================
+c + L - 1    read of the family (row = node of stage L - 1)
+c + L        read data captured in the row register for stage L
+c + L + 1    stage L's result captured in the pending-write register
+c + L + 2    row written from the pending-write register
+===========  ======================================================
+
+Reads therefore fall on edges of one parity and writes on the other, and one
+port serves each memory. The next operation of the same side reads level L at
+edge c + L + 1, while the pending write of this one is still waiting, so the
+pending row is forwarded into that read's data whenever the two row addresses
+are equal. The equality is computed one cycle ahead and held in a register, so
+the forwarding multiplexer's select comes from a flop. One forwarding source
+is enough, because the write of the operation before has already reached the
+memory. Flop levels are written at the end of the stage and need no
+forwarding.
+
+The memory addresses are driven as follows: from the row-clear counter while
+the lane clears its memories, from the pending-write register in the write
+parity and from the previous stage's select logic in the read parity. The
+parity select comes from a register.
+
+1.5 Critical loop
+-----------------
+
+The longest path is stage 4. The level-5 pair's 256-bit read data passes the
+forwarding multiplexer and the select into the level-4 pending row and the
+carried entry. Stage 3 has the same shape with the level-5 address as its
+output. For a pop the select compares the four child keys in six parallel
+44-bit comparators and drives a one-hot 4:1 multiplexer. For an insert it
+compares the incoming key with p and finds the first child with vacancy.
+Sequence comparison is modulo 2\ :sup:`24`.
+
+The loop budget at the slow corner is below. The SRAM figures come from the
+kit's typical-only views with a 10% derate.
+
+================================================  =======
+item                                              ps
+================================================  =======
+period                                            1,111
+setup uncertainty, 3%                             34
+level-5 clock to output, 218 + 10%                240
+level-4 data setup, 50 + 10%                      55
+clock skew and OCV on launch and capture clocks   40
+left for wires, forwarding and select             742
+================================================  =======
+
+1.6 Ingress
+-----------
+
+The ingress holds an eight-entry command queue for each side and schedules
+each side's operations on its parity. At acceptance a command's trigger is
+turned into an offset and checked against the band, and its side is
+looked up.
+
+Order against price events is kept as follows. An event's price is turned
+into a key for each side (section 4.2 of the interface specification, with
+the rise side ignoring prices below the band and the fall side prices above
+it). For each side, the event's key is merged into the youngest command queued
+on that side, or into the side's watermark if its queue is empty. Merging keeps
+the highest rise key or the lowest fall key seen. A side issues, in its slot,
+the first of:
+
+1. a pop, when the heap is not empty and the root's price is at or beyond the
+   watermark (the root is crossed) and a release credit is free;
+2. the command at the head of the queue, when the root is not crossed; the
+   watermark is cleared and the command's merged key, if any, becomes the new
+   watermark;
+3. a scrub step, when there is no command and the root is not crossed.
+
+A crossed root with no free credit stalls the side. A command is thus issued
+only after every event accepted before it has popped all that it triggered,
+and an event accepted after a command is applied only after that command. An
+insert that is refused (full side or out of band) needs a release credit too,
+and so does a scrub delete.
+
+The root is correct one cycle after stage 0, so the crossing test for the
+next slot uses the updated root.
+
+1.7 Generation table
+--------------------
+
+Each side's table is accessed at most twice per operation, on two fixed
+cycles of the side's slot. An insert reads its handle's generation in time for
+stage 0. A cancel reads the generation, increments it and writes the row back
+in the following cycle. A pop reads the generation of the root's handle as the
+pop issues, and the popped order becomes a live release if the two generations
+are equal and a drop notice otherwise. The scrub reads generations in cycles
+that no operation uses. Because all accesses follow issue order, the issue
+order decides every race between a cancel and a pop, insert or scrub of one
+handle.
+
+1.8 Scrub
+---------
+
+The scrub walks the side's slots by level and node. For each slot it issues a
+probe, reads the returned handle's generation, and if the slot holds a stale
+copy it issues a delete at that slot, provided no other operation of the side
+has issued since the probe and a release credit is free. Otherwise the step
+is abandoned and the walk goes on. Because the probe travels through the
+pipeline in issue order, it sees every earlier operation's result.
+
+1.9 Release queue and credits
+-----------------------------
+
+The release queue holds eight releases in arrival order. Its output register
+drives ``rel_valid`` and ``rel_data``. One credit counter covers both sides.
+A pop, a refused insert or a scrub delete takes a credit when it issues, and
+a credit returns when a release leaves the lane. Because the two sides issue on
+opposite parities, at most one side takes a credit in any cycle.
+
+1.10 Latency
+------------
+
+The event is registered at the lane's port. In the next cycle its key is
+formed, merged and compared with the root, and a pop issues in the side's next
+slot. The generation is read and compared as the pop issues, and the release
+reaches the output register one or two cycles later. The first triggered order
+leaves 4 to 5 cycles after its event is presented.
+
+2 Top
+=====
+
+The top's units are below.
+
+=====================  =========================================================
+unit                   function
+=====================  =========================================================
+``sts_cmd_router``     input register, contract match, one lane's command;
+                       fixed two-cycle latency; discards and counts unbound
+                       commands; drives ``cmd_ready`` from the lanes' credits
+``sts_evt_broadcast``  input register, contract match, the bound lane's event;
+                       the same two-cycle latency
+``sts_rel_merge``      three levels of registered two-input round-robin nodes,
+                       adding the lane number; the root drives ``rel_``
+``sts_ring_ctrl``      ring frames on ``ring_clk``, a request and acknowledge
+                       handshake into ``core_clk``, the chain master, the
+                       binding table and the top registers
+``sts_feed_slice``     one full register slice of the stream, used twice
+``sts_reset_sync``     the reset synchronizers of the three domains
+=====================  =========================================================
+
+The ring handshake carries a held request word and a returned word, each
+qualified by a toggle that is synchronized into the other domain. Each of
+``ring_rst_n`` and ``core_rst_n`` is synchronized into both domains, and both
+halves of the handshake are held in reset while either is asserted, so the
+toggles always restart together. The minimum reset length of 100 ns is ten
+``ring_clk`` cycles, which covers two synchronizer stages in the slower domain
+with margin.
