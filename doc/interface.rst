@@ -368,7 +368,8 @@ The top registers are target 8.
 addr   name                  type  contents
 =====  ====================  ====  =============================================
 T0-T7  binding, lane 0 to 7  rw    bit 16 valid, bits 15:0 contract number
-T8     lanes ready           ro    bit k is lane k's ready status
+T8     lanes ready           ro    bit k is set once lane k's ``cmd_ready`` has
+                                   been high since reset
 T9     discarded commands    ro    commands discarded at the top
 T10    discarded events      ro    events discarded at the top
 =====  ====================  ====  =============================================
@@ -438,7 +439,8 @@ scan_out         out  4      chain outputs
 The lane takes every command presented with ``cmd_valid`` high, so that the
 top can give commands and events one fixed latency. Each side has an
 eight-entry command queue. ``cmd_ready`` is high while each queue has at least
-four free entries. A sender may present a command in cycle c only if
+four free entries, and stays low after reset until the lane has cleared its
+memories. A sender may present a command in cycle c only if
 ``cmd_ready`` was high in cycle c - 3. A command that finds its queue full
 is lost and sets bit 0 of ``L10``. Commands with op 0 or 3 are ignored.
 A command and an event presented in the same cycle take effect command first.

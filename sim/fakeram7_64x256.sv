@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// fakeram7_64x256.sv : simulation model of the 64x256 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // A read in a write cycle returns the row as it was before the write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
