@@ -35,7 +35,7 @@ The findings are listed below in the order in which they were raised.
      - A stale pop gives a drop notice. An idle scrub removes stale copies in
        place with a drop notice. The host's rule on a sixteenth cancel is
        stated in the interface specification, section 4.6.
-     - lane ``stale``
+     - lane ``r1_scrub``
    * - R2
      - One watermark per side triggers an insert on a price that traded
        before it was accepted: event 108 leaves root 110 uncrossed, event 104
@@ -43,28 +43,28 @@ The findings are listed below in the order in which they were raised.
      - high
      - The watermark is cleared when the root is found uncrossed, and a
        command issues only then.
-     - lane ``order``
+     - lane ``r2_r3``
    * - R3
      - A queued insert misses an event that arrives while it waits: a stop at
        105 accepted fourth in the queue, then events 106 and 101.
      - high
      - Each event is merged into the youngest queued command of the side and
        applied when that command issues.
-     - lane ``order``
+     - lane ``r2_r3``
    * - R4
      - Pops overtake a cancel accepted before the crossing event: a cancel of
        the root's handle behind three inserts, event one cycle later.
      - high
      - Events queued behind a command take effect only after it issues, so
        the cancel reaches the generation table first.
-     - lane ``order``
+     - lane ``r4_r5``
    * - R5
      - Both sides claim the last release-queue entry in consecutive cycles
        and a ninth release is written.
      - high
      - One credit counter over both sides, taken at issue. The sides issue
        on opposite cycle parities, so only one can take a credit in a cycle.
-     - lane ``backpressure``
+     - lane ``r4_r5``
    * - R6
      - A reset of one domain alone breaks the ring handshake's toggle
        parity: a ring reset replays the last access, a core reset leaves an
@@ -80,7 +80,7 @@ The findings are listed below in the order in which they were raised.
      - medium
      - 20-bit offset from a base price with a band check, 24-bit sequence,
        2\ :sup:`23` inserts of window, counters writable for test.
-     - lane ``sequence``
+     - lane ``r7_sequence``
    * - R8
      - Channel N was planned at 360 of 437 tracks with no reserve.
      - medium
@@ -99,7 +99,7 @@ The findings are listed below in the order in which they were raised.
      - high
      - Commands issue only while the root is uncrossed, and events are
        merged into the youngest queued command of each side.
-     - lane ``order``
+     - lane ``watermark_band``
    * - S2
      - The scrub can delete a slot that an earlier operation still in flight
        has changed, raising the vacancy of a full subtree.
@@ -107,7 +107,7 @@ The findings are listed below in the order in which they were raised.
      - Scrub reads are probes that travel through the level pipeline in
        issue order, and a delete is abandoned if any other operation of the
        side has issued since its probe.
-     - lane ``stale``
+     - lane ``scrub_race``
    * - S3
      - A price event can overtake a command waiting in the top's register
        slice, so the host cannot predict whether the insert is triggered.
@@ -123,12 +123,12 @@ The findings are listed below in the order in which they were raised.
      - high
      - The rise side ignores prices below the band and the fall side prices
        above it.
-     - lane ``band``
+     - lane ``watermark_band``
    * - S5
      - Scrub drop notices reserve no release-queue entry.
      - high
      - A scrub delete takes a credit when it issues, as pops and refusals do.
-     - lane ``backpressure``
+     - lane ``scrub_race``
    * - S6
      - No minimum reset length, so a short core reset can replay a register
        write over the ring.
