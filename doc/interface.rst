@@ -9,7 +9,7 @@ Cordillera-STS interface specification
 Cordillera-STS holds the resting stop and if-touched orders of one matching
 core and releases each order when a traded price reaches its trigger. The block
 (``sts_top``) contains eight lane partitions (``sts_lane``). A lane serves one
-contract, bound at session open, and holds two sides of up to 1,365 orders
+contract, bound at session open, and holds two sides of up to 341 orders
 each. This document gives everything that is seen at the ports and registers
 of both levels, in enough detail to verify either level from it.
 
@@ -194,7 +194,7 @@ before the next.
 
 * An insert stores its order on the given side with the handle's current
   generation and the next sequence of that side. An insert into a side that
-  holds 1,365 orders is refused (status 2). The sequence counter advances
+  holds 341 orders is refused (status 2). The sequence counter advances
   only for an order that is stored.
 * A cancel increments the handle's generation on the given side, modulo 16.
 * A price event at price P triggers every order resting at that moment on the

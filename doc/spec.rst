@@ -23,13 +23,25 @@ specification. This document describes how the design meets them.
 
 Each lane holds two heaps, one per side. Both are min-heaps on the key (offset,
 then sequence). The fall side stores its offset complemented, so that its
-highest trigger is its smallest key. A heap is four-ary with ``LEVELS`` levels
-(6 by default, 5 allowed), so level L holds 4\ :sup:`L` slots and a full
-six-level heap holds 1,365.
+highest trigger is its smallest key. A heap is four-ary with ``LEVELS``
+levels, so level L holds 4\ :sup:`L` slots. ``LEVELS`` may be 5 or 6 and is
+set to 5, which gives 341 slots a side.
 
-Every slot holds one order or is empty. The slot format of levels 3 to 5 is
-below. Levels 0 to 2 are flops and widen the vacancy field to the size of
-their subtree (11, 9 and 7 bits).
+The depth was set from the first synthesis, as below. Both depths lie well
+above the planned 26,000 cells a lane, and five levels is the nearer one and
+the only one under the 52,000-cell ceiling. The cell counts come from the
+project's synthesis script with the kit's macros as black boxes.
+
+========  =======  ==========  ==========  ========  =========
+LEVELS    lane     heap, each  ingress     macros    slots
+========  =======  ==========  ==========  ========  =========
+6         55,906   22,473      6,999       10        1,365
+5         46,157   17,642      6,873       6         341
+========  =======  ==========  ==========  ========  =========
+
+Every slot holds one order or is empty. The slot format of the memory levels
+is below. Levels 0 to 2 are flops and widen the vacancy field to the size of
+their subtree (9, 7 and 5 bits with five levels).
 
 =======  =====  ===========================================================
 bits     field  meaning
@@ -41,10 +53,10 @@ bits     field  meaning
 4:0      vac    free slots in the subtree rooted here, this slot included
 =======  =====  ===========================================================
 
-A slot is empty when its vacancy equals the size of its subtree (1,365, 341,
-85, 21, 5 and 1 from level 0 down). An empty slot always has an empty subtree,
-so an empty slot compares above every order. The side is full when the root's
-vacancy is 0, and its occupancy is 1,365 minus that vacancy.
+A slot is empty when its vacancy equals the size of its subtree (341, 85, 21,
+5 and 1 from level 0 down with five levels). An empty slot always has an
+empty subtree, so an empty slot compares above every order. The side is full
+when the root's vacancy is 0, and its occupancy is 341 minus that vacancy.
 
 1.2 Storage
 -----------
@@ -57,17 +69,19 @@ children of a node. Node n of level L has its children in row n of level L+1.
 level    slots   storage                         rows used
 =======  ======  ==============================  =============
 0        1       flops
-1        4       flops, one clock gate
-2        16      flops, one clock gate a family
+1        4       flops, one clock gate a slot
+2        16      flops, one clock gate a slot
 3        64      ``fakeram7_64x256``             16 of 64
 4        256     ``fakeram7_64x256``             64 of 64
-5        1,024   two ``fakeram_256x128``         256 of 256
 gen      2,048   ``fakeram7_256x32``             256 of 256
 =======  ======  ==============================  =============
 
-Level 5 keeps slots 0 and 1 of a family in one macro and slots 2 and 3 in the
-other. The generation table keeps eight 4-bit generations a row, handle h in
-row h[10:3] at bits 4·h[2:0] + 3 to 4·h[2:0]. Every macro is single-port
+A lane therefore holds six macros and the block 48. With six levels, level 5
+would add 1,024 slots in two ``fakeram_256x128`` a side, slots 0 and 1 of a
+family in one and 2 and 3 in the other. An operation writes one slot of a
+flop level at a time, so each slot has its own clock gate and needs no hold
+multiplexer. The generation table keeps eight 4-bit generations a row, handle
+h in row h[10:3] at bits 4·h[2:0] + 3 to 4·h[2:0]. Every macro is single-port
 without a write mask, so every write is a whole row. After reset the lane
 writes every row of every macro (256 cycles), with all slots empty and all
 generations 0, before it sets its ready status.
@@ -143,11 +157,13 @@ parity select comes from a register.
 1.5 Critical loop
 -----------------
 
-The longest path is stage 4. The level-5 pair's 256-bit read data passes the
-forwarding multiplexer and the select into the level-4 pending row and the
-carried entry. Stage 3 has the same shape with the level-5 address as its
-output. For a pop the select compares the four child keys in six parallel
-44-bit comparators and drives a one-hot 4:1 multiplexer. For an insert it
+With five levels the longest paths are stages 2 and 3. The level-3 macro's
+256-bit read data passes the forwarding multiplexer and the select into the
+level-2 slot and the level-4 read address, and the level-4 read data passes
+the same logic into the level-3 pending row. With six levels the level-5
+pair adds the same loop at stage 4. For a pop the select compares the four
+child keys in six parallel 44-bit comparators and drives a one-hot 4:1
+multiplexer. For an insert it
 compares the incoming key with p and finds the first child with vacancy.
 Sequence comparison is modulo 2\ :sup:`24`.
 
@@ -159,8 +175,8 @@ item                                              ps
 ================================================  =======
 period                                            1,111
 setup uncertainty, 3%                             34
-level-5 clock to output, 218 + 10%                240
-level-4 data setup, 50 + 10%                      55
+memory clock to output, 218 + 10%                240
+memory setup, 50 + 10%                            55
 clock skew and OCV on launch and capture clocks   40
 left for wires, forwarding and select             742
 ================================================  =======

@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 
-CAPACITY     = 1365
+CAPACITY     = 341
 HANDLES      = 2048
 BAND         = 1 << 20
 SEQ_MODULUS  = 1 << 24

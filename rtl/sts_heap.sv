@@ -115,7 +115,6 @@ module sts_heap #(
   logic [ENTRY_WIDTH-1:0] stage5_entry;
   logic [9:0]             stage5_node;
 
-  logic [1:0]             level0_select;
   logic [3:0]             level1_select;
   logic [5:0]             level2_select;
   logic [7:0]             level3_select;
@@ -147,7 +146,6 @@ module sts_heap #(
   logic [255:0]           level4_read_data;
   logic [255:0]           level4_family;
 
-  logic [255:0]           level3_row;
   logic [255:0]           level4_row;
   logic [255:0]           level5_family;
   logic [255:0]           level5_row;
@@ -166,8 +164,9 @@ module sts_heap #(
   // Flop levels
   // ---------------------------------------------------------------------------
 
+  // Each slot has its own clock gate. An operation writes one slot of a
+  // level, so the slots need no hold multiplexers.
   logic [SLOT0-1:0] root_slot;
-  logic [SLOT1-1:0] level1_slot [4];
   logic [SLOT2-1:0] level2_slot [16];
   logic             root_clock;
 
@@ -197,7 +196,6 @@ module sts_heap #(
       slot_value <= level1_write_slot;
     end
 
-    assign level1_slot[slot]                    = slot_value;
     assign level0_children[slot*SLOT1 +: SLOT1] = slot_value;
   end
 
@@ -218,9 +216,6 @@ module sts_heap #(
 
     assign level2_slot[slot] = slot_value;
   end
-
-  assign stage1_slot = level1_slot[stage1_node];
-  assign stage2_slot = level2_slot[stage2_node];
 
   for (genvar child = 0; child < 4; child++) begin : gen_level1_children
     assign level1_children[child*SLOT2 +: SLOT2] = level2_slot[{stage1_node, 2'(child)}];
@@ -253,7 +248,8 @@ module sts_heap #(
     .next_path         (stage1_path),
     .next_entry        (stage1_entry),
     .next_node         (stage1_node),
-    .select_node       (level0_select),
+    .next_slot         (stage1_slot),
+    .select_node       (),
     .write_enable      (level0_write_enable),
     .write_slot        (level0_write_slot),
     .result_hit        (result_hit[0]),
@@ -294,6 +290,7 @@ module sts_heap #(
     .next_path         (stage2_path),
     .next_entry        (stage2_entry),
     .next_node         (stage2_node),
+    .next_slot         (stage2_slot),
     .select_node       (level1_select),
     .write_enable      (level1_write_enable),
     .write_slot        (level1_write_slot),
@@ -335,6 +332,7 @@ module sts_heap #(
     .next_path         (stage3_path),
     .next_entry        (stage3_entry),
     .next_node         (stage3_node),
+    .next_slot         (),
     .select_node       (level2_select),
     .write_enable      (level2_write_enable),
     .write_slot        (level2_write_slot),
@@ -380,6 +378,7 @@ module sts_heap #(
     .next_path         (stage4_path),
     .next_entry        (stage4_entry),
     .next_node         (stage4_node),
+    .next_slot         (),
     .select_node       (level3_select),
     .write_enable      (),
     .write_slot        (),
@@ -394,7 +393,7 @@ module sts_heap #(
     .memory_address    (level3_address),
     .memory_write_data (level3_write_data),
     .family            (level3_family),
-    .row_data          (level3_row),
+    .row_data          (),
     .child_row         (level4_row)
   );
 
@@ -430,6 +429,7 @@ module sts_heap #(
     .next_path         (stage5_path),
     .next_entry        (stage5_entry),
     .next_node         (stage5_node),
+    .next_slot         (),
     .select_node       (),
     .write_enable      (),
     .write_slot        (),
@@ -492,6 +492,7 @@ module sts_heap #(
       .next_path         (),
       .next_entry        (),
       .next_node         (),
+      .next_slot         (),
       .select_node       (),
       .write_enable      (),
       .write_slot        (),
@@ -600,7 +601,8 @@ module sts_heap #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  // Distance from the last issue is odd; a new issue must see it even
+  // Operations issue at least two cycles apart and on one parity. The flag
+  // is set while the last issue lies an odd number of cycles back.
   logic issue_seen;
   logic issue_odd;
 

@@ -66,7 +66,7 @@ module sts_ingress_side #(
   input  logic [3:0]  gen_read_generation
 );
 
-  localparam logic [2:0]  LAST_LEVEL    = 3'(LEVELS - 1);
+  localparam logic [2:0] LAST_LEVEL = 3'(LEVELS - 1);
 
   localparam logic [1:0] OP_INSERT = 2'd0;
   localparam logic [1:0] OP_POP    = 2'd1;
@@ -78,6 +78,7 @@ module sts_ingress_side #(
   localparam logic [1:0] STATUS_FULL = 2'd2;
   localparam logic [1:0] STATUS_BAND = 2'd3;
 
+  // carry out of a three-operand sum
   function automatic logic carry_out(
     input logic [32:0] first,
     input logic [32:0] second,
@@ -87,6 +88,7 @@ module sts_ingress_side #(
     logic [32:0] sum;
     logic [32:0] majority;
     logic [33:0] total;
+
     sum      = first ^ second ^ third;
     majority = (first & second) | (first & third) | (second & third);
     total    = {1'b0, sum} + {majority, carry_in};
@@ -211,8 +213,14 @@ module sts_ingress_side #(
   // Entries are written through clock gates instead of hold multiplexers.
   // A merge rewrites only the key, and only when the event's key is higher.
   for (genvar index = 0; index < 8; index++) begin : g_entry
-    logic entry_clock;
-    logic key_clock;
+    logic        entry_clock;
+    logic        key_clock;
+    logic        cancel;
+    logic [10:0] handle;
+    logic [19:0] offset;
+    logic        out_of_band;
+    logic        key_valid;
+    logic [19:0] key;
 
     assign entry_write[index] = enqueue_accept && tail == 3'(index);
     assign key_write[index]   = entry_write[index]
@@ -233,17 +241,24 @@ module sts_ingress_side #(
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_cancel[index]      <= enqueue_cancel;
-      entry_handle[index]      <= enqueue_handle;
-      entry_offset[index]      <= enqueue_offset;
-      entry_out_of_band[index] <= enqueue_out_of_band;
+      cancel      <= enqueue_cancel;
+      handle      <= enqueue_handle;
+      offset      <= enqueue_offset;
+      out_of_band <= enqueue_out_of_band;
     end
 
     // Both a new entry and a merge carry this cycle's event validity.
     always_ff @(posedge key_clock) begin
-      entry_key_valid[index] <= event_valid;
-      entry_key[index]       <= event_key;
+      key_valid <= event_valid;
+      key       <= event_key;
     end
+
+    assign entry_cancel[index]      = cancel;
+    assign entry_handle[index]      = handle;
+    assign entry_offset[index]      = offset;
+    assign entry_out_of_band[index] = out_of_band;
+    assign entry_key_valid[index]   = key_valid;
+    assign entry_key[index]         = key;
   end
 
   // The youngest entry's key is also kept in its own register so that the

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sts_lane #(
-  parameter int LEVELS = 6
+  parameter int LEVELS = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

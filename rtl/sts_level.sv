@@ -39,6 +39,7 @@ module sts_level #(
   output logic [PATH_WIDTH-1:0]         next_path,
   output logic [ENTRY_WIDTH-1:0]        next_entry,
   output logic [SELECT_WIDTH-1:0]       next_node,
+  output logic [CHILD_SLOT_WIDTH-1:0]   next_slot,
 
   // Chosen child, new value of the node and target result
   output logic [SELECT_WIDTH-1:0]       select_node,
@@ -74,34 +75,12 @@ module sts_level #(
   // Key order
   // ---------------------------------------------------------------------------
 
-  // Returns {less, greater, equal}, built as a prefix tree
-  function automatic logic [2:0] magnitude(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] less;
-    logic [31:0] greater;
-    logic [31:0] equal;
-    less    = ~a & b;
-    greater = a & ~b;
-    equal   = ~(a ^ b);
-    for (int span = 1; span < 32; span = span * 2) begin
-      for (int index = 0; index < 32; index = index + 2 * span) begin
-        less[index]    = less[index + span] | (equal[index + span] & less[index]);
-        greater[index] = greater[index + span] | (equal[index + span] & greater[index]);
-        equal[index]   = equal[index + span] & equal[index];
-      end
-    end
-    return {less[0], greater[0], equal[0]};
-  endfunction
-
-  // Sequence a is older than b when (b - a) mod 2^24 lies in 1 to 2^23 - 1,
-  // which is a compare of the low 23 bits, reversed when bit 23 differs
+  // Sequence a is older than b when (b - a) mod 2^24 lies in 1 to 2^23 - 1.
+  // That is a compare of the low 23 bits, reversed when bit 23 differs.
   function automatic logic key_less(input logic [43:0] a, input logic [43:0] b);
-    logic [2:0] price;
-    logic [2:0] order;
-    logic       older;
-    price = magnitude(32'(a[43:24]), 32'(b[43:24]));
-    order = magnitude(32'(a[22:0]), 32'(b[22:0]));
-    older = (a[23] == b[23]) ? order[2] : order[1];
-    return price[2] | (price[0] & older);
+    logic older;
+    older = (a[23] == b[23]) ? (a[22:0] < b[22:0]) : (a[22:0] > b[22:0]);
+    return (a[43:24] < b[43:24]) | ((a[43:24] == b[43:24]) & older);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -138,8 +117,7 @@ module sts_level #(
   logic                     p_empty;
   logic                     incoming_less;
 
-  // A memory level finds p in its row register, a flop level gets it from
-  // the heap
+  // A memory level finds p in its row register, other levels receive it
   assign p_entry       = p_slot[SLOT_WIDTH-1:VACANCY_WIDTH];
   assign p_vacancy     = p_slot[VACANCY_WIDTH-1:0];
   assign p_empty       = p_vacancy == VACANCY_WIDTH'(SIZE);
@@ -163,6 +141,7 @@ module sts_level #(
   end else begin : gen_select
 
     logic [CHILD_SLOT_WIDTH-1:0] child [4];
+    logic [43:0]                 key [4];
     logic [3:0]                  child_empty;
     logic [3:0]                  child_room;
     logic                        beats_01;
@@ -179,17 +158,18 @@ module sts_level #(
 
     for (genvar index = 0; index < 4; index++) begin : gen_child
       assign child[index]       = children[index*CHILD_SLOT_WIDTH +: CHILD_SLOT_WIDTH];
+      assign key[index]         = child[index][CHILD_SLOT_WIDTH-1 -: 44];
       assign child_empty[index] = child[index][CHILD_VACANCY_WIDTH-1:0] == CHILD_VACANCY_WIDTH'(CHILD_SIZE);
       assign child_room[index]  = child[index][CHILD_VACANCY_WIDTH-1:0] != '0;
     end
 
     // Six comparators, child i beats child j (i < j) unless j is smaller
-    assign beats_01 = child_empty[1] | (!child_empty[0] & !key_less(child[1][CHILD_SLOT_WIDTH-1 -: 44], child[0][CHILD_SLOT_WIDTH-1 -: 44]));
-    assign beats_02 = child_empty[2] | (!child_empty[0] & !key_less(child[2][CHILD_SLOT_WIDTH-1 -: 44], child[0][CHILD_SLOT_WIDTH-1 -: 44]));
-    assign beats_03 = child_empty[3] | (!child_empty[0] & !key_less(child[3][CHILD_SLOT_WIDTH-1 -: 44], child[0][CHILD_SLOT_WIDTH-1 -: 44]));
-    assign beats_12 = child_empty[2] | (!child_empty[1] & !key_less(child[2][CHILD_SLOT_WIDTH-1 -: 44], child[1][CHILD_SLOT_WIDTH-1 -: 44]));
-    assign beats_13 = child_empty[3] | (!child_empty[1] & !key_less(child[3][CHILD_SLOT_WIDTH-1 -: 44], child[1][CHILD_SLOT_WIDTH-1 -: 44]));
-    assign beats_23 = child_empty[3] | (!child_empty[2] & !key_less(child[3][CHILD_SLOT_WIDTH-1 -: 44], child[2][CHILD_SLOT_WIDTH-1 -: 44]));
+    assign beats_01 = child_empty[1] | (!child_empty[0] & !key_less(key[1], key[0]));
+    assign beats_02 = child_empty[2] | (!child_empty[0] & !key_less(key[2], key[0]));
+    assign beats_03 = child_empty[3] | (!child_empty[0] & !key_less(key[3], key[0]));
+    assign beats_12 = child_empty[2] | (!child_empty[1] & !key_less(key[2], key[1]));
+    assign beats_13 = child_empty[3] | (!child_empty[1] & !key_less(key[3], key[1]));
+    assign beats_23 = child_empty[3] | (!child_empty[2] & !key_less(key[3], key[2]));
 
     assign winner[0] = beats_01 & beats_02 & beats_03;
     assign winner[1] = !beats_01 & beats_12 & beats_13;
@@ -216,10 +196,16 @@ module sts_level #(
                   | ({4{is_insert}} & first_room)
                   | ({4{path_walk}} & path_child);
 
-    always_comb begin
-      chosen = '0;
-      for (int index = 0; index < 4; index++) begin
-        chosen = chosen | ({CHILD_SLOT_WIDTH{select[index]}} & child[index]);
+    // Flop levels take the chosen child in this cycle, memory levels read it
+    // from the child row one cycle later
+    if (MEMORY) begin : gen_no_chosen
+      assign chosen = '0;
+    end else begin : gen_chosen
+      always_comb begin
+        chosen = '0;
+        for (int index = 0; index < 4; index++) begin
+          chosen = chosen | ({CHILD_SLOT_WIDTH{select[index]}} & child[index]);
+        end
       end
     end
 
@@ -245,7 +231,6 @@ module sts_level #(
   logic [ENTRY_WIDTH-1:0]   new_entry;
   logic [VACANCY_WIDTH-1:0] new_vacancy;
 
-  // A memory level fills the hole one cycle later from the child row
   assign take_child    = hole & !clear_now & !MEMORY;
   assign take_incoming = is_insert & (p_empty | incoming_less) & !clear_now;
   assign keep_entry    = (path_walk | (is_insert & !p_empty & !incoming_less)) & !clear_now;
@@ -291,6 +276,7 @@ module sts_level #(
     assign next_path   = '0;
     assign next_entry  = '0;
     assign next_node   = '0;
+    assign next_slot   = '0;
 
   end else begin : gen_next_stage
 
@@ -312,6 +298,15 @@ module sts_level #(
       next_path   <= stage_path;
       next_entry  <= incoming_less ? p_entry : stage_entry;
       next_node   <= select_node;
+    end
+
+    // Stages 1 and 2 receive p as the chosen child of the stage above
+    if (LEVEL <= 1) begin : gen_next_slot
+      always_ff @(posedge stage_clock) begin
+        next_slot <= chosen;
+      end
+    end else begin : gen_no_next_slot
+      assign next_slot = '0;
     end
 
   end
@@ -388,15 +383,9 @@ module sts_level #(
     // The selects are registered one cycle ahead and kept separate for each
     // slot, so that no single flop drives the whole row.
     for (genvar index = 0; index < 4; index++) begin : gen_forward
-      always_comb begin
-        if (forward_new[index]) begin
-          family[64*index +: 64] = pending_value;
-        end else if (forward_keep[index]) begin
-          family[64*index +: 64] = row[64*index +: 64];
-        end else begin
-          family[64*index +: 64] = read_data[64*index +: 64];
-        end
-      end
+      assign family[64*index +: 64] = forward_new[index]  ? pending_value
+                                    : forward_keep[index] ? row[64*index +: 64]
+                                    :                       read_data[64*index +: 64];
     end
 
     sts_clock_gate u_row_gate (
@@ -413,15 +402,9 @@ module sts_level #(
     assign row_data = row;
     assign p_slot   = SLOT_WIDTH'(row[64*stage_node[1:0] +: 64]);
 
-    always_comb begin
-      if (clearing) begin
-        memory_address = clear_row[ADDRESS_WIDTH-1:0];
-      end else if (read_request) begin
-        memory_address = ADDRESS_WIDTH'(read_row);
-      end else begin
-        memory_address = ADDRESS_WIDTH'(pending_row);
-      end
-    end
+    assign memory_address = clearing     ? clear_row[ADDRESS_WIDTH-1:0]
+                          : read_request ? ADDRESS_WIDTH'(read_row)
+                          :                ADDRESS_WIDTH'(pending_row);
 
     assign memory_enable[0] = clearing | read_request | pending_new[0] | pending_new[1];
     assign memory_enable[1] = clearing | read_request | pending_new[2] | pending_new[3];

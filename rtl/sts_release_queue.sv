@@ -44,7 +44,8 @@ module sts_release_queue (
 
   // Entries are written through clock gates instead of hold multiplexers.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [60:0] data;
 
     sts_clock_gate u_entry_gate (
       .clk         (clk),
@@ -54,8 +55,10 @@ module sts_release_queue (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry[index] <= push_data;
+      data <= push_data;
     end
+
+    assign entry[index] = data;
   end
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module sts_lane_tb;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int          CAPACITY     = 1365;
+  localparam int          CAPACITY     = 341;
   localparam int          HANDLES      = 2048;
   localparam int          SLOTS        = 2048;
   localparam longint      BAND         = 64'd1 << 20;

@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------------
+# sts_top.sdc : top-level constraints for both modes
+# ----------------------------------------------------------------------------
+
+if {![info exists sts_mode]} {
+  set sts_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+if {$sts_mode ni {func shift}} {
+  error "sts_top.sdc: unknown mode $sts_mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set core_period [dict get {func 1111 shift 10000} $sts_mode]
+set ring_period 10000
+set feed_period [dict get {func 1241 shift 10000} $sts_mode]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name feed_clk -period $feed_period [get_ports feed_clk]
+
+set_clock_uncertainty -setup [dict get {func 34  shift 300} $sts_mode] [get_clocks core_clk]
+set_clock_uncertainty -setup [dict get {func 300 shift 300} $sts_mode] [get_clocks ring_clk]
+set_clock_uncertainty -setup [dict get {func 38  shift 300} $sts_mode] [get_clocks feed_clk]
+set_clock_uncertainty -hold  8 [get_clocks {core_clk ring_clk feed_clk}]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+if {$sts_mode eq "func"} {
+  # Function holds scan_en low, so the scan muxes and the clock gates' test pins stay off the paths
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift holds scan_en high, so only the chains are timed
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memories have only a typical view, so their arcs take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+set feed_outside [at_mean_arrival feed_clk]
+
+set command_in    [get_ports {cmd_valid cmd_data[*] evt_valid evt_data[*]}]
+set command_out   [get_ports {cmd_ready}]
+set release_in    [get_ports {rel_ready}]
+set release_out   [get_ports {rel_valid rel_data[*]}]
+set ring_in       [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out      [get_ports {ring_out_valid ring_out_data[*]}]
+set feed_in       [get_ports {feed_in_tvalid feed_in_tdata[*] feed_in_tkeep[*] feed_in_tlast feed_out_tready}]
+set feed_out      [get_ports {feed_in_tready feed_out_tvalid feed_out_tdata[*] feed_out_tkeep[*] feed_out_tlast}]
+set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set scan_feed_in  [get_ports {scan_in[4] scan_in[5] scan_in[6]}]
+set scan_feed_out [get_ports {scan_out[4] scan_out[5] scan_out[6]}]
+set scan_ring_in  [get_ports {scan_in[7]}]
+set scan_ring_out [get_ports {scan_out[7]}]
+
+set command_max  [dict get {func 500 shift 4000} $sts_mode]
+set release_max  [dict get {func 445 shift 4000} $sts_mode]
+set ring_max     4000
+set feed_in_max  [dict get {func 620 shift 4000} $sts_mode]
+set feed_out_max [dict get {func 560 shift 4000} $sts_mode]
+
+# Scan pins carry no data in function and take half of their chain clock's period there
+set scan_core_max [dict get [list func [expr {$core_period / 2}] shift 4000] $sts_mode]
+set scan_feed_max [dict get [list func [expr {$feed_period / 2}] shift 4000] $sts_mode]
+set scan_ring_max [dict get [list func [expr {$ring_period / 2}] shift 4000] $sts_mode]
+
+# Commands and events (core_clk)
+set_input_delay  {*}$core_outside -max $command_max $command_in
+set_input_delay  {*}$core_outside -min 0            $command_in
+set_output_delay {*}$core_outside -max $command_max $command_out
+set_output_delay {*}$core_outside -min 0            $command_out
+
+# Releases (core_clk)
+set_input_delay  {*}$core_outside -max $release_max $release_in
+set_input_delay  {*}$core_outside -min 0            $release_in
+set_output_delay {*}$core_outside -max $release_max $release_out
+set_output_delay {*}$core_outside -min 0            $release_out
+
+# Ring (ring_clk)
+set_input_delay  {*}$ring_outside -max $ring_max $ring_in
+set_input_delay  {*}$ring_outside -min 0         $ring_in
+set_output_delay {*}$ring_outside -max $ring_max $ring_out
+set_output_delay {*}$ring_outside -min 0         $ring_out
+
+# Stream (feed_clk)
+set_input_delay  {*}$feed_outside -max $feed_in_max  $feed_in
+set_input_delay  {*}$feed_outside -min 0             $feed_in
+set_output_delay {*}$feed_outside -max $feed_out_max $feed_out
+set_output_delay {*}$feed_outside -min 0             $feed_out
+
+# Scan chains by clock
+set_input_delay  {*}$core_outside -max $scan_core_max $scan_core_in
+set_input_delay  {*}$core_outside -min 0              $scan_core_in
+set_output_delay {*}$core_outside -max $scan_core_max $scan_core_out
+set_output_delay {*}$core_outside -min 0              $scan_core_out
+set_input_delay  {*}$feed_outside -max $scan_feed_max $scan_feed_in
+set_input_delay  {*}$feed_outside -min 0              $scan_feed_in
+set_output_delay {*}$feed_outside -max $scan_feed_max $scan_feed_out
+set_output_delay {*}$feed_outside -min 0              $scan_feed_out
+set_input_delay  {*}$ring_outside -max $scan_ring_max $scan_ring_in
+set_input_delay  {*}$ring_outside -min 0              $scan_ring_in
+set_output_delay {*}$ring_outside -max $scan_ring_max $scan_ring_out
+set_output_delay {*}$ring_outside -min 0              $scan_ring_out
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+set reset_pins [get_ports {core_rst_n ring_rst_n feed_rst_n}]
+
+# The resets are asynchronous at the pins and enter two-flop synchronizers only, so each is bounded
+# to 1 ns from its pin to every first stage instead of being timed against a clock
+set_max_delay -ignore_clock_latency -from $reset_pins 1000
+# No hold check from the asynchronous reset pins, whose synchronizers absorb any arrival
+set_false_path -hold -from $reset_pins
+
+# ----------------------------------------------------------------------------
+# Ring handshake (ring_clk and core_clk)
+# ----------------------------------------------------------------------------
+
+# A request crosses into core_clk as a held word behind a toggle that passes a two-flop synchronizer,
+# so the word and the toggle are bounded to 1 ns, under one core_clk period, and not timed as a transfer
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1000
+# No hold check into core_clk, since the word is held until the synchronized toggle has been seen
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# The reply returns into ring_clk the same way and keeps the same 1 ns bound
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1000
+# No hold check into ring_clk, since the reply word is held until its synchronized toggle has been seen
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# sts_top_floorplan.tcl : top die, lane array, blockages, rows and pins
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_lef $::env(LANE_LEF)
+read_liberty $::env(LANE_LIB)
+read_verilog [file join $result_dir synth.v]
+link_design $top
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc um {value} { ord::microns_to_dbu $value }
+proc dbu {value} { ord::dbu_to_microns $value }
+proc snap {value grid} { expr {($value / $grid) * $grid} }
+
+# ----------------------------------------------------------------------------
+# Die from the lane outline
+# ----------------------------------------------------------------------------
+
+# Two rows of four lanes with 12 um channels around and between them give a
+# die of 5 x 12 + 4 x lane width by 3 x 12 + 2 x lane height, 936 x 352 um
+# for a 219 x 158 um lane. Lane origins are snapped down to 0.576 um in x
+# (M3, M5 and M7 pitches) and 0.192 um in y (M4 and M6 pitches), so that the
+# lanes' pins stay on the top's tracks and no channel exceeds 12 um.
+set lane_master  [$db findMaster sts_lane]
+set lane_width   [$lane_master getWidth]
+set lane_height  [$lane_master getHeight]
+set channel      [um $floorplan(channel)]
+set grid_x       [um $floorplan(grid_x)]
+set grid_y       [um $floorplan(grid_y)]
+
+set lane_x0      [snap $channel $grid_x]
+set lane_y0      [snap $channel $grid_y]
+set lane_pitch_x [snap [expr {$lane_width + $channel}] $grid_x]
+set lane_pitch_y [snap [expr {$lane_height + $channel}] $grid_y]
+set die_width    [snap [expr {$lane_x0 + 3 * $lane_pitch_x + $lane_width + $channel}] $grid_x]
+set die_height   [snap [expr {$lane_y0 + $lane_pitch_y + $lane_height + $channel}] $grid_y]
+
+# The core starts one row up, because pdngen drops the vias of a rail that
+# lies on the die edge.
+initialize_floorplan -site $tech(site) \
+  -die_area  [list 0 0 [dbu $die_width] [dbu $die_height]] \
+  -core_area [list 0 0.27 [dbu $die_width] [dbu $die_height]]
+source $tech(tracks)
+
+# ----------------------------------------------------------------------------
+# Lane array
+# ----------------------------------------------------------------------------
+
+# u_lane0 to u_lane3 form the north row from west to east and u_lane4 to
+# u_lane7 the south row, all at R0.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x [expr {$lane_x0 + ($lane % 4) * $lane_pitch_x}]
+  set y [expr {$lane_y0 + ($lane < 4 ? $lane_pitch_y : 0)}]
+  place_macro -macro_name u_lane$lane -location [list [dbu $x] [dbu $y]] \
+    -orientation R0 -exact
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    error "floorplan: macro [$inst getName] was not placed"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing blockages
+# ----------------------------------------------------------------------------
+
+# Over a lane the top routes on M7 only, so every east-west wire keeps to a
+# channel. The blockage stands 0.3 um inside the outline to leave the edge
+# pins open.
+set inset [um 0.3]
+for {set lane 0} {$lane < 8} {incr lane} {
+  lassign [lane_box $lane] x_low y_low x_high y_high
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x_low + $inset}] [expr {$y_low + $inset}] \
+      [expr {$x_high - $inset}] [expr {$y_high - $inset}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# The row halo keeps cells clear of the lanes' edge pins.
+tapcell -distance $tech(tap_distance) \
+  -tapcell_master $tech(tap_cell) \
+  -endcap_master $tech(tap_cell) \
+  -halo_width_x $floorplan(halo_x) \
+  -halo_width_y $floorplan(halo_y)
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] sts_top_pins.tcl]
+
+set channel_file [open [file join $result_dir floorplan.txt] w]
+puts $channel_file [format "die_width_um     %10.3f" [dbu $die_width]]
+puts $channel_file [format "die_height_um    %10.3f" [dbu $die_height]]
+puts $channel_file [format "lane_width_um    %10.3f" [dbu $lane_width]]
+puts $channel_file [format "lane_height_um   %10.3f" [dbu $lane_height]]
+puts $channel_file [format "channel_x_um     %10.3f" [dbu [expr {$lane_pitch_x - $lane_width}]]]
+puts $channel_file [format "channel_y_um     %10.3f" [dbu [expr {$lane_pitch_y - $lane_height}]]]
+close $channel_file
+
+save_database 2_1_floorplan.odb

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# sts_top_pdn.tcl : top supply grid over channels and lanes
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_database 2_1_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Channel grid
+# ----------------------------------------------------------------------------
+
+# M7 pairs repeat at a tenth of the lane pitch, placed so that one pair runs
+# down the middle of each north-south channel, whose rails have no other
+# strap. Over a lane the same pairs are the stubs to its M6 supply pins.
+set lane_pitch [ord::dbu_to_microns [expr {[lindex [lane_box 1] 0] - [lindex [lane_box 0] 0]}]]
+set west_gap   [ord::dbu_to_microns [lindex [lane_box 0] 0]]
+set m7_width   0.544
+set m7_spacing 0.544
+set m7_pitch   [expr {$lane_pitch / 10.0}]
+set m7_offset  [expr {$west_gap / 2.0 - $m7_width - $m7_spacing / 2.0}]
+
+# M8 and M9 carry power only. M9 pairs stand 50 um apart, one bump site of
+# each rail a pair, VDD and VSS interleaved.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.96 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+
+# pdngen's default cut arrays above M6 break the deck's via spacing, so the
+# upper connections take an explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Lane grid
+# ----------------------------------------------------------------------------
+
+# The lanes' supply pins are their M6 straps, joined where the M7 pairs
+# cross them.
+set lanes {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend lanes u_lane$lane
+}
+define_pdn_grid -name lanes -voltage_domains CORE -macro -instances $lanes -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_database 2_floorplan.odb

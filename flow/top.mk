@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# top.mk : lane views and the top level's physical stages
+# ----------------------------------------------------------------------------
+# Included by the Makefile after its tools and stamp are defined.
+
+TOP_DIR       ?= $(BUILD)/sts_top
+TOP_SETTINGS  ?= flow/sts_top.tcl
+TOP_SDC       ?= constraints/sts_top_func.sdc
+LANE_VIEWS    ?= $(TOP_DIR)/lane
+LANE_SOURCE   ?= $(BUILD)/sts_lane/3_place.odb
+LANE_SPEF     ?=
+LANE_VIEW_SDC ?= constraints/sts_lane_func.sdc
+
+LANE_FILES     = $(shell jq -r '.files[]' designs/sts_lane.json)
+TOP_FILES      = $(filter-out $(LANE_FILES),$(shell jq -r '.files[]' designs/sts_top.json))
+TOP_SDC_FILES  = $(TOP_SDC) $(wildcard constraints/sts_top*.sdc)
+LANE_SDC_FILES = $(LANE_VIEW_SDC) $(wildcard constraints/sts_lane*.sdc)
+LANE_LEF       = $(LANE_VIEWS)/sts_lane.lef
+LANE_LIB       = $(LANE_VIEWS)/sts_lane_SS.lib
+
+TOP_ENV = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) RESULT_DIR=$(TOP_DIR) \
+          THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+
+.PHONY: lane-views top-synth top-floorplan top-place
+
+lane-views:    $(LANE_LEF) $(LANE_VIEWS)/sts_lane_SS.lib $(LANE_VIEWS)/sts_lane_TT.lib \
+               $(LANE_VIEWS)/sts_lane_FF.lib
+top-synth:     $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place:     $(TOP_DIR)/3_place.odb $(TOP_DIR)/place.png
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+
+# One OpenROAD session a corner, since a session with several corners gives
+# every view the slow corner's clock to output. The SS session also writes
+# the abstract LEF.
+$(LANE_VIEWS)/views.hash: FORCE
+	@$(STAMP) $@ "$(THREADS) $(LANE_SPEF)" flow/abstract.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl \
+	  $(LANE_SDC_FILES) $(LANE_SOURCE) $(LANE_SPEF)
+
+$(LANE_VIEWS)/sts_lane_%.lib: $(LANE_VIEWS)/views.hash
+	TECH_DIR=$(TECH_DIR) CORNER=$* ABSTRACT_DB=$(LANE_SOURCE) ABSTRACT_SDC=$(LANE_VIEW_SDC) \
+	  ABSTRACT_SPEF=$(LANE_SPEF) ABSTRACT_DIR=$(LANE_VIEWS) \
+	  $(if $(filter SS,$*),ABSTRACT_LEF=$(LANE_LEF)) \
+	  $(OPENROAD) flow/abstract.tcl > $(LANE_VIEWS)/views_$*.log 2>&1 \
+	  || { tail -20 $(LANE_VIEWS)/views_$*.log; exit 1; }
+
+$(LANE_LEF): $(LANE_VIEWS)/sts_lane_SS.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The top is synthesised against a black box of the lane, cut from the lane's
+# own port list, so that no lane logic enters the top's netlist. The box
+# drops the parameter list, which the netlist reader cannot take on a cell.
+$(TOP_DIR)/sts_lane_box.sv: rtl/sts_lane.sv
+	@mkdir -p $(TOP_DIR)
+	awk '/^module sts_lane/ { print "(* blackbox *)\nmodule sts_lane ("; ports = 1; skip = /#\(/; next } \
+	  skip && /^\) \(/ { skip = 0; next } \
+	  !ports || skip { next } \
+	  { print } \
+	  /^\);/ { print "endmodule"; exit }' $< > $@
+
+$(TOP_DIR)/synth.hash: FORCE $(TECH_DIR)/tech.tcl $(TOP_DIR)/sts_lane_box.sv
+	@$(STAMP) $@ "" flow/synth.tcl $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl designs/sts_top.json \
+	  $(TOP_DIR)/sts_lane_box.sv $(TOP_FILES)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
+	$(TOP_ENV) SYNTH_FILES="$(TOP_DIR)/sts_lane_box.sv $(TOP_FILES)" SYNTH_PARAMETERS="" \
+	  $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/2_1_floorplan.hash: FORCE $(TOP_DIR)/synth.v $(LANE_LEF)
+	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/sts_top_floorplan.tcl flow/sts_top_pins.tcl \
+	  $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl $(TOP_DIR)/synth.v $(LANE_LEF) $(LANE_LIB)
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.hash
+	$(TOP_ENV) $(OPENROAD) flow/sts_top_floorplan.tcl > $(TOP_DIR)/2_1_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/2_1_floorplan.log; exit 1; }
+
+$(TOP_DIR)/2_3_pdn.hash: FORCE $(TOP_DIR)/2_1_floorplan.odb
+	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/sts_top_pdn.tcl $(TOP_SETTINGS) \
+	  $(TECH_DIR)/tech.tcl $(TOP_DIR)/2_1_floorplan.odb
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_3_pdn.hash
+	$(TOP_ENV) $(OPENROAD) flow/sts_top_pdn.tcl > $(TOP_DIR)/2_3_pdn.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/2_3_pdn.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/3_place.hash: FORCE $(TOP_DIR)/2_floorplan.odb
+	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/sts_top_place.tcl flow/sts_top_regions.tcl \
+	  flow/image.tcl $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TOP_SDC_FILES) \
+	  $(LANE_LIB) $(TOP_DIR)/2_floorplan.odb
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
+	$(TOP_ENV) $(OPENROAD) flow/sts_top_place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/3_place.log; exit 1; }
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/3_place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd boxes=$(TOP_DIR)/place.boxes -rd png=$@
