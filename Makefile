@@ -102,3 +102,4 @@ $(eval $(call level_rules,LANE,lane,sts_lane))
 
 # The top level reuses the stage scripts with rules of its own
 -include flow/top.mk
+-include scripts/checks.mk

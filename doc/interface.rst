@@ -194,8 +194,9 @@ before the next.
 
 * An insert stores its order on the given side with the handle's current
   generation and the next sequence of that side. An insert into a side that
-  holds 341 orders is refused (status 2). The sequence counter advances
-  only for an order that is stored.
+  holds 341 orders is refused (status 2), and one whose trigger is outside
+  the band is refused with status 3, which takes precedence. The sequence
+  counter advances only for an order that is stored.
 * A cancel increments the handle's generation on the given side, modulo 16.
 * A price event at price P triggers every order resting at that moment on the
   rise side whose trigger is at most P, and every order on the fall side whose
@@ -356,7 +357,10 @@ L10    errors                w1c   bit 0 command overflow (a command arrived
 L11    status                ro    bit 0 ready (memories cleared after reset)
 =====  ====================  ====  =============================================
 
-Commands and events that reach a disabled lane are discarded. Writing the
+Commands and events that reach a disabled lane are discarded. A disabled lane
+still takes commands under the credit rule and counts none of them in ``L6``.
+``L6`` counts commands that enter a queue, and ``L7`` to ``L9`` count
+releases as they leave the lane. Writing the
 sequence registers while orders rest is allowed and is meant for tests.
 
 5.3 Top registers

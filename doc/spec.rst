@@ -239,8 +239,10 @@ pipeline in issue order, it sees every earlier operation's result.
 1.9 Release queue and credits
 -----------------------------
 
-The release queue holds eight releases in arrival order. Its output register
-drives ``rel_valid`` and ``rel_data``. One credit counter covers both sides.
+The release queue holds eight releases in arrival order, seven in its entries
+and one in the output register that drives ``rel_valid`` and ``rel_data``.
+Queue entries and command-queue entries are written through clock gates
+rather than hold multiplexers. One credit counter covers both sides.
 A pop, a refused insert or a scrub delete takes a credit when it issues, and
 a credit returns when a release leaves the lane. Because the two sides issue on
 opposite parities, at most one side takes a credit in any cycle.

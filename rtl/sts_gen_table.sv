@@ -56,10 +56,11 @@ module sts_gen_table (
   assign read_generation = memory_read_data[4 * last_handle[2:0] +: 4];
   assign next_generation = read_generation + 4'd1;
 
-  always_comb begin
-    incremented_row = memory_read_data;
-    incremented_row[4 * last_handle[2:0] +: 4] = next_generation;
-  end
+  // The row is built with shifts rather than a variable part-select on the
+  // left, because Yosys writes that select with a negative base, which the
+  // simulator then places at bit 0.
+  assign incremented_row = (memory_read_data & ~(32'hf << (4 * last_handle[2:0])))
+                         | (32'(next_generation) << (4 * last_handle[2:0]));
 
   // ---------------------------------------------------------------------------
   // Memory port
