@@ -407,6 +407,25 @@ def case_r7_sequence():
         case.event(crossing)
         case.sync()
 
+    # Three leaves of one family at one price with sequences a third of the
+    # modulus apart, so that each one is older than the next and no child
+    # wins: the pops must still give each order exactly once.
+    for side, step in ((RISE, 1), (FALL, -1)):
+        register = 2 + side
+        crossing = base + 1000 if side == RISE else base
+
+        case.label(5 + side)
+        case.write(register, 0)
+        for rung in range(4):
+            case.insert(side, 30 + rung, base + 500 + step * (rung - 40))
+        case.sync()
+        for third in range(3):
+            case.write(register, 4 + third * (SEQ_MODULUS // 3))
+            case.insert(side, 34 + third, base + 500 - step * 20)
+            case.sync()
+        case.event(crossing)
+        case.sync()
+
     case.read(2)
     case.read(3)
     case.finish()
