@@ -22,6 +22,7 @@ module sts_lane_tb;
   localparam int          MAX_ERRORS   = 10;
   localparam int          SYNC_LIMIT   = 150000;
   localparam int          RESET_NS     = 100;
+  localparam int          CHAIN_WORDS  = 12;
 
   localparam logic [1:0]  OP_INSERT    = 2'd1;
   localparam logic [1:0]  OP_CANCEL    = 2'd2;
@@ -129,7 +130,12 @@ module sts_lane_tb;
   bit          unmodelled;
   bit          chain_open;
   int          chain_count;
-  logic [15:0] chain_words [4];
+  int          chain_expect;
+  logic [15:0] chain_words [CHAIN_WORDS];
+  longint      chain_sent  [CHAIN_WORDS];
+  longint      chain_seen  [CHAIN_WORDS];
+  logic [15:0] burst_head  [4];
+  logic [31:0] burst_data  [4];
   bit          latency_armed;
   longint      latency_start;
   longint      latency_seen;
@@ -599,10 +605,11 @@ module sts_lane_tb;
     end
 
     if (cfg_out_valid) begin
-      if (!chain_open || chain_count >= 3) begin
+      if (!chain_open || chain_count >= chain_expect) begin
         fail($sformatf("unexpected chain word %04x", cfg_out_data));
       end else begin
         chain_words[chain_count] = cfg_out_data;
+        chain_seen[chain_count]  = cyc;
         chain_count++;
       end
     end
@@ -677,35 +684,64 @@ module sts_lane_tb;
     repeat (cycles) tick();
   endtask
 
-  // Three words on consecutive cycles, then the frame as it left the lane.
-  task automatic chain_frame(logic [15:0] head, logic [31:0] data,
-                             output logic [15:0] head_out, output logic [31:0] data_out);
+  // Frames of three words on consecutive cycles, with one idle cycle between
+  // frames. Each word must leave the lane exactly one cycle after it entered.
+  task automatic chain_burst(int frames);
     int waited;
-    chain_count = 0;
-    chain_open  = 1'b1;
-    tick();
-    cfg_in_valid = 1'b1;
-    cfg_in_data  = head;
-    tick();
-    cfg_in_valid = 1'b1;
-    cfg_in_data  = data[31:16];
-    tick();
-    cfg_in_valid = 1'b1;
-    cfg_in_data  = data[15:0];
-    waited       = 0;
-    while (chain_count < 3) begin
+    chain_count  = 0;
+    chain_expect = 3 * frames;
+    chain_open   = 1'b1;
+    for (int frame = 0; frame < frames; frame++) begin
+      if (frame > 0) tick();
+      for (int word = 0; word < 3; word++) begin
+        tick();
+        cfg_in_valid = 1'b1;
+        cfg_in_data  = word == 0 ? burst_head[frame] : word == 1 ? burst_data[frame][31:16] : burst_data[frame][15:0];
+        chain_sent[3 * frame + word] = cyc;
+      end
+    end
+    waited = 0;
+    while (chain_count < chain_expect) begin
       tick();
       waited++;
       if (waited > 20) begin
-        fail($sformatf("chain frame %04x did not come back", head));
+        fail($sformatf("chain frame %04x did not come back", burst_head[chain_count / 3]));
         break;
       end
     end
     tick();
     chain_open = 1'b0;
-    head_out   = chain_words[0];
-    data_out   = {chain_words[1], chain_words[2]};
+    for (int word = 0; word < chain_count; word++) begin
+      if (chain_seen[word] != chain_sent[word] + 1) begin
+        fail($sformatf("chain word %0d left %0d cycles after it entered", word, chain_seen[word] - chain_sent[word]));
+      end
+    end
   endtask
+
+  task automatic chain_frame(logic [15:0] head, logic [31:0] data,
+                             output logic [15:0] head_out, output logic [31:0] data_out);
+    burst_head[0] = head;
+    burst_data[0] = data;
+    chain_burst(1);
+    head_out = chain_words[0];
+    data_out = {chain_words[1], chain_words[2]};
+  endtask
+
+  function automatic logic [15:0] served(logic [15:0] head);
+    return head | 16'h4000;
+  endfunction
+
+  function automatic logic [15:0] passed(logic [15:0] head);
+    return {head[15:14], head[13:10] - 4'd1, head[9:0]};
+  endfunction
+
+  // Frame k of the last burst left the lane as head and data.
+  function automatic void check_burst(int frame, logic [15:0] head, logic [31:0] data);
+    if (chain_words[3 * frame] != head || {chain_words[3 * frame + 1], chain_words[3 * frame + 2]} != data) begin
+      fail($sformatf("burst frame %0d came out as %04x %04x%04x, expected %04x %08x", frame,
+                     chain_words[3 * frame], chain_words[3 * frame + 1], chain_words[3 * frame + 2], head, data));
+    end
+  endfunction
 
   function automatic void model_write(int address, logic [31:0] value);
     case (address)
@@ -1089,6 +1125,46 @@ module sts_lane_tb;
     if (head_out != {1'b1, 1'b1, 4'd0, 5'd1, 5'd0} || data_out != 32'h0BAD_0BAD) fail("done frame not passed on unchanged");
     check_reg(1, base);
 
+    // Data words that look like a header are data
+    chain_frame({1'b1, 1'b0, 4'd1, 5'd1, 5'd0}, 32'h0000_0000, head_out, data_out);
+    if (head_out != {1'b1, 1'b0, 4'd0, 5'd1, 5'd0} || data_out != 32'h0000_0000) fail("hop 1 write not passed on");
+    chain_frame({1'b0, 1'b0, 4'd2, 5'd1, 5'd0}, 32'h0000_4321, head_out, data_out);
+    if (head_out != {1'b0, 1'b0, 4'd1, 5'd1, 5'd0} || data_out != 32'h0000_4321) fail("hop 2 read not passed on");
+    check_reg(1, base);
+    reg_write(1, 32'h4000_0001);
+    check_reg(1, 32'h4000_0001);
+    reg_write(1, 32'h0C00_0002);
+    check_reg(1, 32'h0C00_0002);
+
+    // Frames one idle cycle apart
+    burst_head[0] = {1'b1, 1'b0, 4'd0, 5'd1, 5'd0};
+    burst_data[0] = 32'h5A5A_00C3;
+    burst_head[1] = {1'b0, 1'b0, 4'd3, 5'd1, 5'd0};
+    burst_data[1] = 32'h0000_0000;
+    burst_head[2] = {1'b0, 1'b0, 4'd0, 5'd1, 5'd0};
+    burst_data[2] = 32'h0000_0000;
+    burst_head[3] = {1'b1, 1'b0, 4'd5, 5'd1, 5'd0};
+    burst_data[3] = 32'h0000_1111;
+    chain_burst(4);
+    check_burst(0, served(burst_head[0]), 32'h5A5A_00C3);
+    check_burst(1, passed(burst_head[1]), 32'h0000_0000);
+    check_burst(2, served(burst_head[2]), 32'h5A5A_00C3);
+    check_burst(3, passed(burst_head[3]), 32'h0000_1111);
+    check_reg(1, 32'h5A5A_00C3);
+
+    burst_head[0] = {1'b1, 1'b1, 4'd0, 5'd1, 5'd0};
+    burst_data[0] = 32'h0000_2222;
+    burst_head[1] = {1'b1, 1'b0, 4'd0, 5'd1, 5'd0};
+    burst_data[1] = base;
+    burst_head[2] = {1'b0, 1'b0, 4'd0, 5'd11, 5'd0};
+    burst_data[2] = 32'h0000_0000;
+    chain_burst(3);
+    model_write(1, base);
+    check_burst(0, burst_head[0], 32'h0000_2222);
+    check_burst(1, served(burst_head[1]), base);
+    check_burst(2, served(burst_head[2]), 32'd1);
+    check_reg(1, base);
+
     label = 3;
     worst = 0;
     for (int trial = 0; trial < 8; trial++) begin
@@ -1252,6 +1328,7 @@ module sts_lane_tb;
     unmodelled     = 1'b0;
     chain_open     = 1'b0;
     chain_count    = 0;
+    chain_expect   = 3;
     latency_armed  = 1'b0;
     latency_start  = 0;
     latency_seen   = 0;

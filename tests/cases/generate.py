@@ -213,6 +213,22 @@ def case_r1_scrub():
     case.sync()
     case.read(5)
 
+    # Full sides with live and stale copies mixed at every level, so that
+    # stale leaves and level-3 copies sit under live parents and only the
+    # walk itself can reach them.
+    case.label(6)
+    case.flush()
+    for side, step in ((RISE, 1), (FALL, -1)):
+        for index in range(CAPACITY):
+            case.insert(side, 400 + index, base + 4000 + step * ((index * 151) % 401))
+        for index in range(CAPACITY):
+            if index % 3 != 1:
+                case.cancel(side, 400 + index)
+    case.sync()
+    case.read(4)
+    case.read(5)
+    case.read(8)
+
     case.finish()
     return case
 
