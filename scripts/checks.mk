@@ -59,3 +59,16 @@ check-faults: $(LANE_DIR)/3_place.odb
 ci-early: $(LANE_DIR)/3_place.odb $(TOP_DIR)/synth.v
 	signoff run signoff/sts_lane.toml --early $(LANE_DIR)/3_place.odb -j $(THREADS) --out $(CI_DIR)/lane_early
 	signoff run signoff/sts_top.toml --early $(TOP_DIR)/synth.v -j $(THREADS) --out $(CI_DIR)/top_early
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset simulations
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-scan-shift lane-reset-xcheck
+
+lane-scan-shift: $(LANE_DIR)/3_place.odb
+	python3 scripts/scan_shift.py sts_lane 4
+
+lane-reset-xcheck: $(LANE_DIR)/synth.v
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --netlist $(LANE_DIR)/synth.v --tag synth
