@@ -21,13 +21,14 @@ LANE_LIB       = $(LANE_VIEWS)/sts_lane_SS.lib
 TOP_ENV = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) RESULT_DIR=$(TOP_DIR) \
           THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
 
-.PHONY: lane-views top-synth top-floorplan top-place
+.PHONY: lane-views top-synth top-floorplan top-place top-channels
 
 lane-views:    $(LANE_LEF) $(LANE_VIEWS)/sts_lane_SS.lib $(LANE_VIEWS)/sts_lane_TT.lib \
                $(LANE_VIEWS)/sts_lane_FF.lib
 top-synth:     $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb $(TOP_DIR)/place.png
+top-channels:  $(TOP_DIR)/channels.txt
 
 # ----------------------------------------------------------------------------
 # Lane views
@@ -107,3 +108,11 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/3_place.odb flow/image.py
 	klayout -zz -r flow/image.py -rd boxes=$(TOP_DIR)/place.boxes -rd png=$@
+
+# ----------------------------------------------------------------------------
+# Channel use at global route
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/channels.txt: $(TOP_DIR)/3_place.odb flow/sts_top_channels.tcl
+	$(TOP_ENV) $(OPENROAD) flow/sts_top_channels.tcl > $(TOP_DIR)/4_channels.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/4_channels.log; exit 1; }
