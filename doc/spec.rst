@@ -264,19 +264,25 @@ The top's units are below.
 =====================  =========================================================
 unit                   function
 =====================  =========================================================
-``sts_cmd_router``     input register, contract match, one lane's command;
+``sts_cmd_router``     contract match from the port into a registered lane
+                       select, then the selected lane's own command register;
                        fixed two-cycle latency; discards and counts unbound
                        commands; drives ``cmd_ready`` from the lanes' credits
-``sts_evt_broadcast``  input register, contract match, the bound lane's event;
-                       the same two-cycle latency
+``sts_evt_broadcast``  the same match and registers for events, with the same
+                       two-cycle latency
 ``sts_rel_merge``      three levels of registered two-input round-robin nodes,
                        adding the lane number; the root drives ``rel_``
 ``sts_ring_ctrl``      ring frames on ``ring_clk``, a request and acknowledge
                        handshake into ``core_clk``, the chain master, the
                        binding table and the top registers
-``sts_feed_slice``     one full register slice of the stream, used twice
+``sts_feed_slice``     one full register slice of the stream, used twice; its
+                       data and skid registers are written through one clock
+                       gate for each 64 bits
 ``sts_reset_sync``     the reset synchronizers of the three domains
 =====================  =========================================================
+
+The configuration chain returns from ``u_lane7`` to the ring controller
+through one register stage, because that wire crosses the die.
 
 The ring handshake carries a held request word and a returned word, each
 qualified by a toggle that is synchronized into the other domain. Each of
@@ -285,3 +291,78 @@ halves of the handshake are held in reset while either is asserted, so the
 toggles always restart together. The minimum reset length of 100 ns is ten
 ``ring_clk`` cycles, which covers two synchronizer stages in the slower domain
 with margin.
+
+3 Floorplan
+===========
+
+3.1 Lane
+--------
+
+The lane's core follows from 53% utilization, counted as standard-cell area
+plus macro area over core area on the scan netlist at floorplan, and an
+aspect of 1.4. The figures below come from the lane's floorplan run with five
+heap levels.
+
+===============================  ==============
+item                             value
+===============================  ==============
+macro area, six macros           6,926.6 um2
+standard-cell area, scan netlist 6,371.8 um2
+core area at 53%                 25,091 um2
+core, 1.4 : 1                    187.4 x 133.9 um
+die, core inset by two rows      188.5 x 135.0 um
+===============================  ==============
+
+The rise side sits in the west half and the fall side in the east half as
+mirror images. In each half the level-3 and level-4 macros face each other
+across the stage logic that reads one and addresses the other, and the
+generation table stands beside the ingress near the north edge. Levels 0 to
+2, the ingress and the release queue fill the centre column. Commands,
+events, the clock, the reset and the configuration chain enter at the north
+edge centre, releases leave at the south edge centre, and the scan pins sit
+on the west edge. Macros are placed at R0 or MY with their pins on the M4
+tracks, and flush with the core edge where a row beside them would be under
+14 um. Signals route on M2 to M6.
+
+3.2 Top
+-------
+
+The top places the eight lanes at R0 in two rows of four, ``u_lane0`` to
+``u_lane3`` in the north row from west to east and ``u_lane4`` to
+``u_lane7`` in the south row, with 12 um channels between and around them.
+The die is therefore 5 x 12 um plus four lane widths by 3 x 12 um plus two
+lane heights, 813.3 x 305.7 um with the lane above. Over a lane the top routes
+only on M7, so every east-west wire of the top runs in the north (N), centre
+(C) or south (S) channel. The stream's bits are split over N, C and S by
+their free tracks, about 141, 201 and 237 bits with the control in C, and its
+two ranks stand in the north-south channels between columns 0 and 1 and
+between columns 2 and 3. Commands and events enter at the north edge centre,
+and the root of the release merge drives the south edge centre. The ring
+controller stands in the west channel.
+
+4 Clocks and test
+=================
+
+The lane's ``core_clk`` enters at its north edge centre. Its tree is built on
+the registers with the macro clock pins disconnected, and the macros are then
+hung on the register tree, so that they are clocked with the registers that
+they talk to. The top's ``core_clk`` tree reaches the lanes' clock pins and the
+top's registers and is balanced against the insertion delay of the lane's
+timing view. ``feed_clk`` drives only the two stream ranks and ``ring_clk``
+only the ring port.
+
+Every flop maps to a cell with a scan twin and is replaced by its twin after
+floorplan. Chains are stitched by location after global placement, one clock
+domain a chain and never ending on a synchronizer's first stage. The lane has
+four chains. In shift mode every clock runs at 10 ns.
+
+5 Power
+=======
+
+The block has ``VDD`` and ``VSS`` only. The lane has M1 and M2 rails,
+vertical M5 and horizontal M6 straps, and its M6 straps are its supply pins.
+M5 straps over each macro join the macro's M4 supply pins. The top adds M7
+stubs to the lanes' M6 pins and horizontal M8 and vertical M9 straps over the
+die. The static IR-drop budget of 2.5% of the supply on each rail is shared as
+0.8% inside the lane and 1.7% at the top, because the drops add. Each
+``fakeram7_64x256`` counts 3.5 mW and each ``fakeram7_256x32`` 1.5 mW.

@@ -12,7 +12,9 @@ LANE_SPEF     ?=
 LANE_VIEW_SDC ?= constraints/sts_lane_func.sdc
 
 LANE_FILES     = $(shell jq -r '.files[]' designs/sts_lane.json)
-TOP_FILES      = $(filter-out $(LANE_FILES),$(shell jq -r '.files[]' designs/sts_top.json))
+# The lane is a black box at the top, but the clock-gate wrapper serves both.
+TOP_FILES      = rtl/sts_clock_gate.sv \
+                 $(filter-out $(LANE_FILES),$(shell jq -r '.files[]' designs/sts_top.json))
 TOP_SDC_FILES  = $(TOP_SDC) $(wildcard constraints/sts_top*.sdc)
 LANE_SDC_FILES = $(LANE_VIEW_SDC) $(wildcard constraints/sts_lane*.sdc)
 LANE_LEF       = $(LANE_VIEWS)/sts_lane.lef

@@ -17,18 +17,40 @@ module sts_cmd_router (
   output logic [31:0]      discard_count
 );
 
-  logic        held_valid;
-  logic [2:0]  held_op;
-  logic        held_side;
-  logic [15:0] held_contract;
-  logic [10:0] held_handle;
-  logic [31:0] held_price;
+  logic [2:0]  port_op;
+  logic [15:0] port_contract;
+  logic        port_op_known;
   logic [7:0]  hit;
   logic [7:0]  first_hit;
   logic        earlier_hit;
+  logic        held_valid;
+  logic [7:0]  held_lane;
+  logic [1:0]  held_op;
+  logic        held_side;
+  logic [10:0] held_handle;
+  logic [31:0] held_price;
   logic [7:0]  steer;
-  logic        op_known;
   logic        discard;
+
+  assign port_op       = cmd_data[95:93];
+  assign port_contract = cmd_data[91:76];
+  assign port_op_known = (port_op == 3'd1) || (port_op == 3'd2);
+
+  // ---------------------------------------------------------------------------
+  // Contract match
+  // ---------------------------------------------------------------------------
+
+  // Lower lanes win when the host binds one contract twice.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      hit[lane] = bind_valid[lane] && (bind_contract[lane] == port_contract);
+    end
+    earlier_hit = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      first_hit[lane] = hit[lane] && !earlier_hit;
+      earlier_hit     = earlier_hit || hit[lane];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -42,35 +64,24 @@ module sts_cmd_router (
     end
   end
 
+  // The lane is chosen in this stage, beside the ports, so that the second
+  // stage only qualifies it on its way to the far lanes. An unknown op or an
+  // unbound contract leaves no lane selected.
+  always_ff @(posedge clk) begin
+    held_lane <= port_op_known ? first_hit : 8'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
-      held_op       <= cmd_data[95:93];
-      held_side     <= cmd_data[92];
-      held_contract <= cmd_data[91:76];
-      held_handle   <= cmd_data[75:65];
-      held_price    <= cmd_data[31:0];
+      held_op     <= cmd_data[94:93];
+      held_side   <= cmd_data[92];
+      held_handle <= cmd_data[75:65];
+      held_price  <= cmd_data[31:0];
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Contract match
-  // ---------------------------------------------------------------------------
-
-  // Lower lanes win when the host binds one contract twice.
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      hit[lane] = bind_valid[lane] && (bind_contract[lane] == held_contract);
-    end
-    earlier_hit = 1'b0;
-    for (int lane = 0; lane < 8; lane++) begin
-      first_hit[lane] = hit[lane] && !earlier_hit;
-      earlier_hit     = earlier_hit || hit[lane];
-    end
-  end
-
-  assign op_known = (held_op == 3'd1) || (held_op == 3'd2);
-  assign discard  = held_valid && (!op_known || (hit == 8'd0));
-  assign steer    = (held_valid && op_known) ? first_hit : 8'd0;
+  assign steer   = held_valid ? held_lane : 8'd0;
+  assign discard = held_valid && (held_lane == 8'd0);
 
   // ---------------------------------------------------------------------------
   // Lane command registers
@@ -89,7 +100,7 @@ module sts_cmd_router (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (steer[lane]) begin
-        lane_cmd_data[lane] <= {held_op[1:0], held_side, held_handle, held_price};
+        lane_cmd_data[lane] <= {held_op, held_side, held_handle, held_price};
       end
     end
   end

@@ -14,14 +14,33 @@ module sts_evt_broadcast (
   output logic [31:0]      discard_count
 );
 
-  logic        held_valid;
-  logic [15:0] held_contract;
-  logic [31:0] held_price;
+  logic [15:0] port_contract;
   logic [7:0]  hit;
   logic [7:0]  first_hit;
   logic        earlier_hit;
+  logic        held_valid;
+  logic [7:0]  held_lane;
+  logic [31:0] held_price;
   logic [7:0]  steer;
   logic        discard;
+
+  assign port_contract = evt_data[63:48];
+
+  // ---------------------------------------------------------------------------
+  // Contract match
+  // ---------------------------------------------------------------------------
+
+  // Lower lanes win when the host binds one contract twice.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      hit[lane] = bind_valid[lane] && (bind_contract[lane] == port_contract);
+    end
+    earlier_hit = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      first_hit[lane] = hit[lane] && !earlier_hit;
+      earlier_hit     = earlier_hit || hit[lane];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -35,31 +54,20 @@ module sts_evt_broadcast (
     end
   end
 
+  // The lane is chosen in this stage, beside the ports, so that the second
+  // stage only qualifies it on its way to the far lanes.
+  always_ff @(posedge clk) begin
+    held_lane <= first_hit;
+  end
+
   always_ff @(posedge clk) begin
     if (evt_valid) begin
-      held_contract <= evt_data[63:48];
-      held_price    <= evt_data[31:0];
+      held_price <= evt_data[31:0];
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Contract match
-  // ---------------------------------------------------------------------------
-
-  // Lower lanes win when the host binds one contract twice.
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      hit[lane] = bind_valid[lane] && (bind_contract[lane] == held_contract);
-    end
-    earlier_hit = 1'b0;
-    for (int lane = 0; lane < 8; lane++) begin
-      first_hit[lane] = hit[lane] && !earlier_hit;
-      earlier_hit     = earlier_hit || hit[lane];
-    end
-  end
-
-  assign discard = held_valid && (hit == 8'd0);
-  assign steer   = held_valid ? first_hit : 8'd0;
+  assign steer   = held_valid ? held_lane : 8'd0;
+  assign discard = held_valid && (held_lane == 8'd0);
 
   // ---------------------------------------------------------------------------
   // Lane event registers

@@ -5,6 +5,7 @@
 module sts_feed_slice (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_tvalid,
   output logic         in_tready,
   input  logic [511:0] in_tdata,
@@ -17,7 +18,9 @@ module sts_feed_slice (
   output logic         out_tlast
 );
 
-  localparam int WIDTH = 512 + 64 + 1;
+  localparam int WIDTH  = 512 + 64 + 1;
+  localparam int GROUP  = 64;
+  localparam int GROUPS = WIDTH / GROUP;
 
   logic [WIDTH-1:0] in_beat;
   logic [WIDTH-1:0] skid_beat;
@@ -57,17 +60,37 @@ module sts_feed_slice (
   // Data and skid registers
   // ---------------------------------------------------------------------------
 
-  // The skid register follows the input while it is empty, so its enable is
-  // the registered ready alone and carries no path from out_tready.
-  always_ff @(posedge clk) begin
-    if (in_tready) begin
-      skid_beat <= in_beat;
-    end
-  end
+  // Each group of 64 bits (the last one with tlast) is written through its own
+  // clock gate instead of hold multiplexers, so the late load enable from the
+  // ports drives nine gates. The skid register follows the input while it is
+  // empty, so its enable is the registered ready alone.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int LOW  = group * GROUP;
+    localparam int HIGH = (group == GROUPS - 1) ? WIDTH - 1 : LOW + GROUP - 1;
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_beat <= skid_valid ? skid_beat : in_beat;
+    logic skid_clock;
+    logic out_clock;
+
+    sts_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (in_tready),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clock)
+    );
+
+    sts_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clk   (out_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      skid_beat[HIGH:LOW] <= in_beat[HIGH:LOW];
+    end
+
+    always_ff @(posedge out_clock) begin
+      out_beat[HIGH:LOW] <= skid_valid ? skid_beat[HIGH:LOW] : in_beat[HIGH:LOW];
     end
   end
 

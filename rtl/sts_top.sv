@@ -57,6 +57,8 @@ module sts_top (
   logic [7:0][60:0] lane_rel_data;
   logic [8:0]       cfg_valid;
   logic [8:0][15:0] cfg_data;
+  logic             chain_return_valid;
+  logic [15:0]      chain_return_data;
   logic [8:0][3:0]  lane_scan;
   logic             feed_mid_tvalid;
   logic             feed_mid_tready;
@@ -146,14 +148,26 @@ module sts_top (
     .ring_out_data     (ring_out_data),
     .cfg_out_valid     (cfg_valid[0]),
     .cfg_out_data      (cfg_data[0]),
-    .cfg_in_valid      (cfg_valid[8]),
-    .cfg_in_data       (cfg_data[8]),
+    .cfg_in_valid      (chain_return_valid),
+    .cfg_in_data       (chain_return_data),
     .lanes_ready       (lanes_ready),
     .command_discards  (command_discards),
     .event_discards    (event_discards),
     .bind_valid        (bind_valid),
     .bind_contract     (bind_contract)
   );
+
+  // The chain's return from u_lane7 crosses the die, so it takes one register
+  // stage on its way back to the ring controller.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      chain_return_valid <= 1'b0;
+      chain_return_data  <= '0;
+    end else begin
+      chain_return_valid <= cfg_valid[8];
+      chain_return_data  <= cfg_data[8];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Lanes
@@ -332,6 +346,7 @@ module sts_top (
   sts_feed_slice u_feed_rank0 (
     .clk        (feed_clk),
     .rst_n      (feed_reset_n),
+    .scan_en    (scan_en),
     .in_tvalid  (feed_in_tvalid),
     .in_tready  (feed_in_tready),
     .in_tdata   (feed_in_tdata),
@@ -347,6 +362,7 @@ module sts_top (
   sts_feed_slice u_feed_rank1 (
     .clk        (feed_clk),
     .rst_n      (feed_reset_n),
+    .scan_en    (scan_en),
     .in_tvalid  (feed_mid_tvalid),
     .in_tready  (feed_mid_tready),
     .in_tdata   (feed_mid_tdata),
