@@ -453,7 +453,10 @@ A command and an event presented in the same cycle take effect command first.
 -----------------------
 
 The chain carries three-word frames from the top's ring controller through
-lanes 0 to 7 and back. Each lane forwards every word one cycle later.
+lanes 0, 1, 2, 3, 7, 6, 5 and 4 in that order and back, so that it runs east
+along the north row and west along the south row. The ring controller sets
+the hop count to the lane's position in that order. Each lane forwards every
+word one cycle later.
 
 =====  ========  =============================================================
 word   bits      chain frame

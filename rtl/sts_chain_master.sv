@@ -42,6 +42,7 @@ module sts_chain_master (
   logic        request_pending;
   logic        access_write;
   logic [3:0]  access_target;
+  logic [3:0]  access_hop;
   logic [4:0]  access_address;
   logic [31:0] access_data;
   logic [31:0] read_word;
@@ -152,6 +153,10 @@ module sts_chain_master (
   // Chain frame out
   // ---------------------------------------------------------------------------
 
+  // The chain visits lanes 0 to 3 and then 7 down to 4, so a south-row lane's
+  // hop count is 11 minus its number.
+  assign access_hop = access_target[2] ? 4'd11 - access_target : access_target;
+
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       cfg_out_valid <= 1'b0;
@@ -161,7 +166,7 @@ module sts_chain_master (
       cfg_out_data  <= '0;
       if (state == ACCESS && access_target < TARGET_TOP) begin
         cfg_out_valid <= 1'b1;
-        cfg_out_data  <= {access_write, 1'b0, access_target, access_address, 5'd0};
+        cfg_out_data  <= {access_write, 1'b0, access_hop, access_address, 5'd0};
       end else if (state == SEND_HIGH) begin
         cfg_out_valid <= 1'b1;
         cfg_out_data  <= access_data[31:16];

@@ -157,8 +157,9 @@ module sts_top (
     .bind_contract     (bind_contract)
   );
 
-  // The chain's return from u_lane7 crosses the die, so it takes one register
-  // stage on its way back to the ring controller.
+  // The chain runs east along the north row and back west along the south row
+  // (lanes 0, 1, 2, 3, 7, 6, 5, 4), and its return from u_lane4 takes one
+  // register stage on the way to the ring controller in the west channel.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       chain_return_valid <= 1'b0;
@@ -267,10 +268,10 @@ module sts_top (
     .cmd_data      (lane_cmd_data[4]),
     .evt_valid     (lane_evt_valid[4]),
     .evt_price     (lane_evt_price[4]),
-    .cfg_in_valid  (cfg_valid[4]),
-    .cfg_in_data   (cfg_data[4]),
-    .cfg_out_valid (cfg_valid[5]),
-    .cfg_out_data  (cfg_data[5]),
+    .cfg_in_valid  (cfg_valid[7]),
+    .cfg_in_data   (cfg_data[7]),
+    .cfg_out_valid (cfg_valid[8]),
+    .cfg_out_data  (cfg_data[8]),
     .rel_valid     (lane_rel_valid[4]),
     .rel_ready     (lane_rel_ready[4]),
     .rel_data      (lane_rel_data[4]),
@@ -287,10 +288,10 @@ module sts_top (
     .cmd_data      (lane_cmd_data[5]),
     .evt_valid     (lane_evt_valid[5]),
     .evt_price     (lane_evt_price[5]),
-    .cfg_in_valid  (cfg_valid[5]),
-    .cfg_in_data   (cfg_data[5]),
-    .cfg_out_valid (cfg_valid[6]),
-    .cfg_out_data  (cfg_data[6]),
+    .cfg_in_valid  (cfg_valid[6]),
+    .cfg_in_data   (cfg_data[6]),
+    .cfg_out_valid (cfg_valid[7]),
+    .cfg_out_data  (cfg_data[7]),
     .rel_valid     (lane_rel_valid[5]),
     .rel_ready     (lane_rel_ready[5]),
     .rel_data      (lane_rel_data[5]),
@@ -307,10 +308,10 @@ module sts_top (
     .cmd_data      (lane_cmd_data[6]),
     .evt_valid     (lane_evt_valid[6]),
     .evt_price     (lane_evt_price[6]),
-    .cfg_in_valid  (cfg_valid[6]),
-    .cfg_in_data   (cfg_data[6]),
-    .cfg_out_valid (cfg_valid[7]),
-    .cfg_out_data  (cfg_data[7]),
+    .cfg_in_valid  (cfg_valid[5]),
+    .cfg_in_data   (cfg_data[5]),
+    .cfg_out_valid (cfg_valid[6]),
+    .cfg_out_data  (cfg_data[6]),
     .rel_valid     (lane_rel_valid[6]),
     .rel_ready     (lane_rel_ready[6]),
     .rel_data      (lane_rel_data[6]),
@@ -327,10 +328,10 @@ module sts_top (
     .cmd_data      (lane_cmd_data[7]),
     .evt_valid     (lane_evt_valid[7]),
     .evt_price     (lane_evt_price[7]),
-    .cfg_in_valid  (cfg_valid[7]),
-    .cfg_in_data   (cfg_data[7]),
-    .cfg_out_valid (cfg_valid[8]),
-    .cfg_out_data  (cfg_data[8]),
+    .cfg_in_valid  (cfg_valid[4]),
+    .cfg_in_data   (cfg_data[4]),
+    .cfg_out_valid (cfg_valid[5]),
+    .cfg_out_data  (cfg_data[5]),
     .rel_valid     (lane_rel_valid[7]),
     .rel_ready     (lane_rel_ready[7]),
     .rel_data      (lane_rel_data[7]),
