@@ -27,41 +27,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "feed_clk", "period_ns": 1.241, "target_ns": 1.241}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "feed_clk",
+      "period_ns": 1.241,
+      "target_ns": 1.241
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "feed_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "feed_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sts_top_tb",
-    "files": ["tb/sts_top_tb.sv"],
+    "files": [
+      "tb/sts_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=routing",
-      "+test=order",
-      "+test=discard",
-      "+test=backpressure",
-      "+test=stream",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=sweep_core",
-      "+test=sweep_ring"
+      "+test=workload +seed=1",
+      "+test=routing +seed=2",
+      "+test=order +seed=3",
+      "+test=discard +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=stream +seed=6",
+      "+test=ring +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ring +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=sweep_core +seed=11",
+      "+test=sweep_ring +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sts_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32", "sts_lane"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "sts_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sts_top.tcl", "sdc": ["constraints/sts_top_func.sdc"]},
-  "goal": {"figure": "bench_side_mops", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sts_top.tcl",
+    "sdc": [
+      "constraints/sts_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_side_mops",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -73,7 +73,8 @@ The findings are listed below in the order in which they were raised.
      - Both resets are synchronized into both domains, both halves are held
        in reset while either is asserted, and an access caught by a core
        reset gets an error reply.
-     - top ``reset_ring``, ``reset_core``
+     - top ``reset_ring``, ``sweep_ring``, ``reset_core``, ``sweep_core``,
+       ``reset_both``
    * - R7
      - A sequence compared modulo 2\ :sup:`20` keeps equal-price order for
        only 1.17 ms at the full rate.
@@ -116,7 +117,7 @@ The findings are listed below in the order in which they were raised.
        The lane takes every command and gives a credit with three cycles of
        slack, and the top's ``cmd_ready`` follows the credits. A command and
        an event taken in one cycle take effect command first.
-     - top ``ordering``
+     - top ``order``
    * - S4
      - Clamping an out-of-band event price triggers orders that it did not
        reach.
@@ -135,4 +136,4 @@ The findings are listed below in the order in which they were raised.
      - high
      - Core and ring resets are at least 100 ns (ten ring cycles), the stream
        reset at least 10 ns.
-     - top ``reset_core``, ``reset_ring``
+     - top ``reset_core``, ``reset_ring``, ``sweep_ring``

@@ -405,7 +405,10 @@ binding table. A reset of one domain alone leaves the others running. Because
 both halves of the ring handshake are held in reset while either reset is
 asserted, a ring access caught by a core reset, or arriving while the core
 domain is in reset, gets a reply with the error bit set and is not applied. A
-ring reset alone leaves the lanes and the binding table as they are. A stream
+ring reset alone leaves the lanes and the binding table as they are. The ring
+port stays in reset for the first two ``ring_clk`` edges at which
+``ring_rst_n`` is high, ignores words presented at those edges, and takes a
+request whose first word is presented at the third edge or later. A stream
 reset alone affects nothing but the stream.
 
 7 Lane ports

@@ -29,6 +29,8 @@ module sts_top_tb;
   logic feed_clk   = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+
+  localparam int RING_RESET_EDGES = 2;
   logic feed_rst_n = 1'b0;
 
   longint core_edge = 0;
@@ -239,6 +241,15 @@ module sts_top_tb;
     core_reset_assert();
     #(length_ns);
     core_reset_release();
+  endtask
+
+  // The ring port stays in reset for the two ring_clk edges after the pin
+  // rises, and takes a request that starts at the third edge.
+  task automatic ring_reset_recovery();
+    if (ring_rst_n !== 1'b1)
+      wait (ring_rst_n);
+    repeat (RING_RESET_EDGES) @(posedge ring_clk);
+    #0.5;
   endtask
 
   task automatic pulse_ring_reset(real length_ns);
@@ -1915,6 +1926,10 @@ module sts_top_tb;
       // odd and even access counts before the reset
       for (int i = 0; i <= round % 2; i++)
         ring_read(8, 0, data);
+
+      // A replayed last access would rewind this sequence counter under live
+      // inserts, which the scoreboard sees in the release sequence numbers.
+      ring_write(6, 2, 32'h0010_0000 * (round + 1));
       releases = released_total;
       loss     = beats_lost;
       fork
@@ -1936,7 +1951,7 @@ module sts_top_tb;
           ring_replies.delete();
 
           // access in the first ring cycle after the reset ends
-          #0.5;
+          ring_reset_recovery();
           ring_read(8, 3, data, 1'b1);
           if (data !== {15'd0, 1'b1, plan_contract[3]})
             fail($sformatf("binding changed by ring reset: %h", data));
@@ -1960,7 +1975,7 @@ module sts_top_tb;
 
   // transfer length in ring cycles, from the request's first word to the reply's last
   task automatic measure_transfer(output int cycles);
-    ring_write(8, 3, 32'h0000_f000);
+    ring_write(3, 1, 32'h0000_f000);
     cycles = ring_latency;
     note($sformatf("ring transfer takes %0d ring cycles", cycles));
     if (cycles < 6 || cycles > 100)
@@ -1983,11 +1998,11 @@ module sts_top_tb;
     measure_transfer(span);
 
     for (int k = -2; k <= span + 1; k++) begin
-      prior   = 32'h0000_f100 + k + 3;
-      written = 32'h0001_f200 + k + 3;
-      ring_write(8, 3, prior);
+      prior   = {8'ha1, 8'(k + 3), 16'h1111};
+      written = {8'hb2, 8'(k + 3), 16'h2222};
+      ring_write(3, 1, prior);
       if ((k & 1) != 0)
-        expect_register(8, 3, prior, "binding before the sweep access");
+        expect_register(3, 1, prior, "base price before the sweep access");
 
       // request's first word at edge start, reset first seen low at edge start + k
       @(posedge ring_clk);
@@ -2005,7 +2020,7 @@ module sts_top_tb;
           #1.0;
           @(posedge ring_clk);
           #1.0;
-          ring_frame_now(ring_header(1'b1, 8, 3), written[31:16], written[15:0], first_edge);
+          ring_frame_now(ring_header(1'b1, 3, 1), written[31:16], written[15:0], first_edge);
           ring_wait_reply(RING_TIMEOUT + 20, got, reply);
         end
       join
@@ -2016,7 +2031,9 @@ module sts_top_tb;
       if (!got)
         fail($sformatf("reset at cycle %0d: no reply to the access", k));
       else begin
-        ring_check_shape(ring_header(1'b1, 8, 3), reply, $sformatf("reset at cycle %0d", k));
+        ring_check_shape(ring_header(1'b1, 3, 1), reply, $sformatf("reset at cycle %0d", k));
+        if (!reply.word[0][14] && reply.word[1] != written[31:16])
+          fail($sformatf("reset at cycle %0d: reply word 1 %h, expected %h", k, reply.word[1], written[31:16]));
         if (k <= 2 && !reply.word[0][14])
           fail($sformatf("reset at cycle %0d: access arriving in core reset got no error", k));
       end
@@ -2026,21 +2043,23 @@ module sts_top_tb;
         wait (core_rst_n);
       #0.5;
       if (k % 2 == 0) begin
-        ring_access(1'b0, 8, 3, 0, 1'b1, got, reply);
+        ring_access(1'b0, 3, 1, 0, 1'b1, got, reply);
         if (!got)
           fail($sformatf("reset at cycle %0d: no reply to the first access after it", k));
         else if (!reply.word[0][14] && {reply.word[1], reply.word[2]} != 0)
-          fail($sformatf("reset at cycle %0d: binding reads %h after core reset", k, {reply.word[1], reply.word[2]}));
+          fail($sformatf("reset at cycle %0d: base price reads %h after core reset", k, {reply.word[1], reply.word[2]}));
         apply_ok = 1'b0;
       end
       else begin
-        ring_access(1'b1, 8, 3, 32'h0000_f300 + k + 3, 1'b1, got, reply);
+        ring_access(1'b1, 3, 1, {8'hc3, 8'(k + 3), 16'h3333}, 1'b1, got, reply);
         apply_ok = got && !reply.word[0][14];
+        if (apply_ok && reply.word[1] != {8'hc3, 8'(k + 3)})
+          fail($sformatf("reset at cycle %0d: write reply word 1 %h belongs to another access", k, reply.word[1]));
         if (!got)
           fail($sformatf("reset at cycle %0d: no reply to the first access after it", k));
       end
       repeat (20) @(posedge ring_clk);
-      expect_register(8, 3, apply_ok ? 32'h0000_f300 + k + 3 : 32'h0, $sformatf("binding after reset at cycle %0d", k));
+      expect_register(3, 1, apply_ok ? {8'hc3, 8'(k + 3), 16'h3333} : 32'h0, $sformatf("base price after reset at cycle %0d", k));
     end
     wait_lanes_ready();
     stream_drain();
@@ -2076,11 +2095,11 @@ module sts_top_tb;
 
     for (int k = 0; k <= span + 1; k++) begin
       releases = released_total;
-      prior    = 32'h0000_f100 + k;
-      written  = 32'h0000_f200 + k;
-      ring_write(8, 3, prior);
+      prior    = {8'ha1, 8'(k), 16'h1111};
+      written  = {8'hb2, 8'(k), 16'h2222};
+      ring_write(3, 1, prior);
       if ((k & 1) != 0)
-        expect_register(8, 3, prior, "binding before the sweep access");
+        expect_register(3, 1, prior, "base price before the sweep access");
 
       @(posedge ring_clk);
       #1.0;
@@ -2098,7 +2117,7 @@ module sts_top_tb;
           #1.0;
           @(posedge ring_clk);
           #1.0;
-          ring_frame_now(ring_header(1'b1, 8, 3), written[31:16], written[15:0], first_edge);
+          ring_frame_now(ring_header(1'b1, 3, 1), written[31:16], written[15:0], first_edge);
           for (int i = 0; i < span + 4 && !got && !ring_reset_low; i++) begin
             if (ring_replies.size() != 0) begin
               reply = ring_replies.pop_front();
@@ -2112,15 +2131,18 @@ module sts_top_tb;
       done = got;
       if (got && (reply.word[0][14] || reply.word[0][4]))
         fail($sformatf("ring reset at cycle %0d: reply %h has error or overrun set", k, reply.word[0]));
+      else if (got && reply.word[1] != written[31:16])
+        fail($sformatf("ring reset at cycle %0d: reply word 1 %h, expected %h", k, reply.word[1], written[31:16]));
       ring_replies.delete();
 
       // first ring cycle after the reset
-      #0.5;
-      ring_read(8, 3, data, 1'b1);
+      ring_reset_recovery();
+      ring_read(3, 1, data, 1'b1);
       if (done ? data !== written : (data !== prior && data !== written))
-        fail($sformatf("ring reset at cycle %0d: binding reads %h", k, data));
-      ring_write(8, 3, 32'h0000_f300 + k);
-      expect_register(8, 3, 32'h0000_f300 + k, $sformatf("binding after ring reset at cycle %0d", k));
+        fail($sformatf("ring reset at cycle %0d: base price reads %h", k, data));
+      ring_write(3, 1, {8'hc3, 8'(k), 16'h3333});
+      expect_register(3, 1, {8'hc3, 8'(k), 16'h3333}, $sformatf("base price after ring reset at cycle %0d", k));
+      expect_register(5, 1, plan_base[5], $sformatf("lane 5 base price after ring reset at cycle %0d", k));
       if (released_total == releases)
         fail($sformatf("ring reset at cycle %0d: no releases meanwhile", k));
     end
@@ -2173,7 +2195,7 @@ module sts_top_tb;
       ring_replies.delete();
 
       // access in the first ring cycle after both resets end
-      #0.5;
+      ring_reset_recovery();
       ring_access(1'b0, 8, 1, 0, 1'b1, got, reply);
       if (!got)
         fail("no reply to the first access after both resets");
