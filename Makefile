@@ -40,14 +40,22 @@ $(1)_JSON       ?= designs/$(3).json
 $(1)_SETTINGS   ?= flow/$(3).tcl
 $(1)_SDC        ?= constraints/$(3)_func.sdc
 $(1)_PARAMETERS ?=
+$(1)_CORNERS    ?= slow fast
+$(1)_SDC_INPUTS  = $$($(1)_SDC) $$(wildcard constraints/$(3).sdc) /opt/signoff/sdc.tcl
 $(1)_RTL         = $$(if $$(wildcard $$($(1)_JSON)),$$(shell jq -r '.files[]' $$($(1)_JSON)))
 $(1)_ENV         = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$$($(1)_SETTINGS) RESULT_DIR=$$($(1)_DIR) \
                    THREADS=$(THREADS) SDC_FILE=$$($(1)_SDC)
+$(1)_TREE_ENV    = $$($(1)_ENV) CORNERS="$$($(1)_CORNERS)"
+$(1)_TREE_INPUTS = flow/load.tcl $$($(1)_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $$($(1)_SDC_INPUTS)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-final
 $(2)-synth:     $$($(1)_DIR)/synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place:     $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/place.png
+$(2)-cts:       $$($(1)_DIR)/4_cts.odb
+$(2)-groute:    $$($(1)_DIR)/5_groute.odb
+$(2)-route:     $$($(1)_DIR)/6_route.odb
+$(2)-final:     $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.png
 
 # Synthesis
 $$($(1)_DIR)/synth.hash: FORCE $(TECH_DIR)/tech.tcl
@@ -87,7 +95,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_3_pdn.hash
 # Placement
 $$($(1)_DIR)/3_place.hash: FORCE $$($(1)_DIR)/2_floorplan.odb
 	@$(STAMP) $$@ "$(THREADS)" flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.tcl $$($(1)_SETTINGS) \
-	  flow/$(3)_pins.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $$($(1)_SDC) $$($(1)_DIR)/2_floorplan.odb
+	  flow/$(3)_pins.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $$($(1)_SDC_INPUTS) $$($(1)_DIR)/2_floorplan.odb
 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1 \
@@ -95,6 +103,42 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.hash
 
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/3_place.odb flow/image.py
 	klayout -zz -r flow/image.py -rd boxes=$$($(1)_DIR)/place.boxes -rd png=$$@
+
+# Clock tree, timing at both corners from here on
+$$($(1)_DIR)/4_cts.hash: FORCE $$($(1)_DIR)/3_place.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/cts.tcl $$($(1)_TREE_INPUTS) $$($(1)_DIR)/3_place.odb
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.hash
+	$$($(1)_TREE_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/4_cts.log; exit 1; }
+
+# Global routing
+$$($(1)_DIR)/5_groute.hash: FORCE $$($(1)_DIR)/4_cts.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/groute.tcl $$($(1)_TREE_INPUTS) $$($(1)_DIR)/4_cts.odb
+
+$$($(1)_DIR)/5_groute.odb: $$($(1)_DIR)/5_groute.hash
+	$$($(1)_TREE_ENV) $(OPENROAD) flow/groute.tcl > $$($(1)_DIR)/5_groute.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/5_groute.log; exit 1; }
+
+# Detailed routing
+$$($(1)_DIR)/6_route.hash: FORCE $$($(1)_DIR)/5_groute.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/droute.tcl $$($(1)_TREE_INPUTS) $$($(1)_DIR)/5_groute.odb
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.hash
+	$$($(1)_TREE_ENV) $(OPENROAD) flow/droute.tcl > $$($(1)_DIR)/6_route.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/6_route.log; exit 1; }
+
+# Fill and final views
+$$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/6_route.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/final.tcl flow/image.tcl $$($(1)_TREE_INPUTS) \
+	  $$($(1)_DIR)/6_route.odb
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.hash
+	$$($(1)_TREE_ENV) $(OPENROAD) flow/final.tcl > $$($(1)_DIR)/final.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/final.log; exit 1; }
+
+$$($(1)_DIR)/final.png: $$($(1)_DIR)/final.gds flow/image.py
+	klayout -zz -r flow/image.py -rd boxes=$$($(1)_DIR)/final.boxes -rd png=$$@
 
 endef
 

@@ -21,8 +21,22 @@ read_lef $tech(lef,tech)
 foreach lef [concat $tech(lef,cells) $tech(lef,macros)] {
   read_lef $lef
 }
-foreach lib [concat $tech(lib,SS) $tech(lib,macros)] {
-  read_liberty $lib
+
+# Stages from the clock tree on time the slow and the fast corner together
+# (CORNERS="slow fast"). Earlier stages read the slow corner alone.
+set corners     [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_libs {slow SS fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $tech(lib,[dict get $corner_libs $corner]) $tech(lib,macros)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $tech(lib,[dict get $corner_libs $corners]) $tech(lib,macros)] {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -63,8 +77,7 @@ proc report_setup {file_name} {
   report_tns > [file rootname $path].tns.txt
 }
 
-proc report_cells {file_name} {
-  global result_dir
+proc cell_figures {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
@@ -86,12 +99,98 @@ proc report_cells {file_name} {
     }
   }
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set channel [open [file join $result_dir $file_name] w]
-  puts $channel [format "cells            %10d" $cells]
-  puts $channel [format "cell_area_um2    %10.1f" $area]
-  puts $channel [format "utilization_pct  %10.1f" [expr {100.0 * ($area + $fixed) / $core_area}]]
+  set figures [list \
+    cells           $cells \
+    cell_area_um2   [format %.1f $area] \
+    utilization_pct [format %.1f [expr {100.0 * ($area + $fixed) / $core_area}]]]
   foreach kind {L R SL} {
-    puts $channel [format "%-16s %10.1f" ${kind}VT_pct [expr {100.0 * $flavour($kind) / max($cells, 1)}]]
+    lappend figures ${kind}VT_pct [format %.1f [expr {100.0 * $flavour($kind) / max($cells, 1)}]]
+  }
+  return $figures
+}
+
+proc write_figures {file_name figures} {
+  global result_dir
+  set channel [open [file join $result_dir $file_name] w]
+  foreach {name value} $figures {
+    puts $channel [format "%-20s %10s" $name $value]
   }
   close $channel
+}
+
+proc report_cells {file_name} {
+  write_figures $file_name [cell_figures]
+}
+
+# Writes a stage's figures: setup and hold slack at each corner, then the
+# cells, then whatever the stage adds as name and value pairs.
+proc report_summary {stage {figures {}}} {
+  global corners
+  set timing {}
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    lappend timing \
+      setup_wns_ps_$corner [format %.1f [worst_slack -max {*}$scene]] \
+      setup_tns_ps_$corner [format %.1f [total_negative_slack -max {*}$scene]] \
+      hold_wns_ps_$corner  [format %.1f [worst_slack -min {*}$scene]] \
+      hold_tns_ps_$corner  [format %.1f [total_negative_slack -min {*}$scene]]
+  }
+  set all [concat $timing [cell_figures] $figures]
+  write_figures ${stage}_summary.txt $all
+  puts "$stage: $all"
+}
+
+# Reads the constraints once the tree is built. The SDC measures the
+# registers' mean clock arrival as it is read, so it is read again once
+# parasitics are known, and they are estimated again for the loads it sets.
+proc load_tree_constraints {parasitics} {
+  set ::clock_tree_built 1
+  load_constraints
+  estimate_parasitics $parasitics
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics $parasitics
+}
+
+# Reads the constraints of a routed block with extracted parasitics, in the
+# order of load_tree_constraints. The kit has one set of extraction rules,
+# so every corner reads the same parasitics.
+proc load_routed_constraints {spef_name} {
+  global corners result_dir
+  set ::clock_tree_built 1
+  load_constraints
+
+  set rules [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
+  set spef  [file join $result_dir $spef_name]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+
+  foreach pass {measure time} {
+    if {[llength $corners] > 1} {
+      foreach corner $corners {
+        read_spef -corner $corner $spef
+      }
+    } else {
+      read_spef $spef
+    }
+    if {$pass eq "measure"} {
+      read_sdc $::env(SDC_FILE)
+    }
+  }
+}
+
+# Insertion delay and skew of each clock, one corner at a time
+proc report_clock_tree {file_name} {
+  global corners result_dir
+  set path [file join $result_dir $file_name]
+  file delete $path
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+    set channel [open $path a]
+    puts $channel "corner $corner\n"
+    close $channel
+    report_clock_latency {*}$scene -digits 1 >> $path
+    report_clock_skew -setup {*}$scene -digits 1 >> $path
+    report_clock_skew -hold {*}$scene -digits 1 >> $path
+  }
 }

@@ -43,7 +43,10 @@ unset_case_analysis [get_ports $design(scan_enable)]
 buffer_ports -inputs -outputs
 repair_design
 read_sdc $::env(SDC_FILE)
-repair_timing -setup -repair_tns 100
+
+# Setup is repaired with a margin that the clock tree and the routed wires
+# are expected to take back.
+repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -54,7 +57,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100
 detailed_placement
 check_placement -verbose
 
@@ -71,6 +74,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $result_dir place_electrical.txt]
 report_cell_usage -verbose -file [file join $result_dir place_cells.txt]
+report_summary place
 
 save_database 3_place.odb
 

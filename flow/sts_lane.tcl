@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set design(top)         sts_lane
+set design(clock)       core_clk
 set design(scan_enable) scan_en
 
 # ----------------------------------------------------------------------------
@@ -25,6 +26,26 @@ set floorplan(script)       flow/sts_lane_floorplan.tcl
 # ----------------------------------------------------------------------------
 
 set place(density)        0.62
+set place(setup_margin)   20
 set place(pins)           flow/sts_lane_pins.tcl
 set place(scan_chains)    4
 set place(scan_not_last)  {stage_first}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts(root_buffer)   BUFx12_ASAP7_75t_L
+set cts(buffers)       {BUFx12_ASAP7_75t_L}
+set cts(setup_margin)  10
+set cts(hold_margin)   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(adjustment)             0.25
+set route(congestion_iterations)  30
+set route(setup_margin)           5
+set route(hold_margin)            10
+set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -2,9 +2,9 @@
 # sts_lane_floorplan.tcl : lane macro placement, rise west and fall east
 # ----------------------------------------------------------------------------
 
-set level4_channel  20.0
-set level3_channel  20.0
-set m4_pitch        0.048
+set level3_channel    20.0
+set generation_offset 15.0
+set m4_pitch          0.048
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,6 +13,7 @@ set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
+set core_width  [expr {$core_right - $core_left}]
 
 # ----------------------------------------------------------------------------
 # Macro queries
@@ -66,29 +67,32 @@ proc place_lane_macro {name half x y pins} {
 # Both sides
 # ----------------------------------------------------------------------------
 
-foreach {side half} {rise west fall east} {
-  set level5_outer [lane_macros $side {level5_memory_low}  1]
-  set level5_inner [lane_macros $side {level5_memory_high} 1]
-  set level4       [lane_macros $side {level4_memory}      1]
-  set level3       [lane_macros $side {level3_memory}      1]
-  set generation   [lane_macros $side {^u_gen_}            1]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$macro_count != 6} {
+  error "floorplan: the lane has $macro_count macros, expected 6"
+}
 
-  lassign [macro_size $level5_outer] level5_width level5_height
-  lassign [macro_size $level4] level4_width level4_height
-  lassign [macro_size $level3] level3_width level3_height
+foreach {side half} {rise west fall east} {
+  set level4     [lane_macros $side {level4_memory} 1]
+  set level3     [lane_macros $side {level3_memory} 1]
+  set generation [lane_macros $side {^u_gen_}       1]
+
+  lassign [macro_size $level4] level4_width
   lassign [macro_size $generation] generation_width generation_height
 
-  # Level-5 pair at the outer south corner, facing across the level-4 stage
-  place_lane_macro $level5_outer $half 0.0 $core_bottom east
-  place_lane_macro $level5_inner $half [expr {$level5_width + $level4_channel}] $core_bottom west
-
-  # Level-4 and level-3 macros on the north edge, facing across the level-3 stage
-  set level34_bottom [expr {$core_top - $level4_height}]
-  place_lane_macro $level4 $half 0.0 $level34_bottom east
-  set level3_x [expr {$level4_width + $level3_channel}]
-  place_lane_macro $level3 $half $level3_x $level34_bottom west
-
-  # Generation table abuts the level-3 macro, pins towards the ingress
-  place_lane_macro $generation $half [expr {$level3_x + $level3_width}] \
+  # Generation table on the north edge beside the ingress, pins towards it
+  place_lane_macro $generation $half \
+    [expr {$core_width / 2 - $generation_offset - $generation_width}] \
     [expr {$core_top - $generation_height}] east
+
+  # Level-4 and level-3 macros face each other across the level-3 stage on
+  # the south edge. Placed higher, they left logic below them, and its wires
+  # to the logic above overflowed the single vertical layer over the macros.
+  place_lane_macro $level4 $half 0.0 $core_bottom east
+  place_lane_macro $level3 $half [expr {$level4_width + $level3_channel}] $core_bottom west
 }

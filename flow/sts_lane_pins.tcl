@@ -26,10 +26,11 @@ proc ports_matching {pattern} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan pins between the west macros
+# Scan pins beside the west macros
 # ----------------------------------------------------------------------------
 
-# The west edge is free only between the level-5 pair and the level-4 macro.
+# The scan pins take the stretch of the west edge that the macros there
+# leave free, between those below the middle and those above it.
 set free_bottom 0.0
 set free_top    $die_height
 foreach inst [$block getInsts] {
@@ -47,6 +48,26 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Release pins between the south macros
+# ----------------------------------------------------------------------------
+
+set south_left  [expr {($die_width - $south_span) / 2}]
+set south_right [expr {($die_width + $south_span) / 2}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] < [expr {$die_height * $dbu / 4}]} {
+    set left  [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    if {$right < $die_width / 2 && $right + 1.0 > $south_left} {
+      set south_left [expr {$right + 1.0}]
+    }
+    if {$left > $die_width / 2 && $left - 1.0 < $south_right} {
+      set south_right [expr {$left - 1.0}]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
@@ -56,8 +77,7 @@ set west  [ports_matching {^scan_}]
 
 set_io_pin_constraint -pin_names $north -region [format "top:%.3f-%.3f" \
   [expr {($die_width - $north_span) / 2}] [expr {($die_width + $north_span) / 2}]]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" \
-  [expr {($die_width - $south_span) / 2}] [expr {($die_width + $south_span) / 2}]]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" $south_left $south_right]
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" \
   [expr {$free_bottom + 4.0}] [expr {$free_top - 4.0}]]
 

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# droute.tcl : detailed routing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_database 5_groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set violations [file join $result_dir route_drc.rpt]
+file delete $violations
+set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
+  -clock $tech(layer,clock_min)-$tech(layer,max,$top)
+detailed_route -output_drc $violations -verbose 1
+
+set drc_count [detailed_route_num_drvs]
+save_database 6_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the saved database
+load_routed_constraints route.spef
+report_setup route_timing.txt
+report_summary route [list drc_count $drc_count]
