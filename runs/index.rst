@@ -1,0 +1,108 @@
+.. ----------------------------------------------------------------------------
+.. index.rst : table of implementation runs
+.. ----------------------------------------------------------------------------
+
+======
+Runs
+======
+
+Each row is one run of a flow stage, named by its make target and the commit
+whose files it ran on. Setup figures are at the slow corner (SS) and hold
+figures at SS and FF, in ps, from the stage's own report with estimated or
+global-route parasitics, never from sign-off. A dash marks a figure that the
+stage does not produce. Records of the runs that decided something are in
+this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS (SS / FF)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - lane, 6 levels
+     - ``make lane-place``
+     - none: working files before 2bfde7b, ``LEVELS`` 6
+     - placement
+     - +28.5
+     - 0
+     - not run
+     - \-
+     - \-
+     - 7,676
+   * - lane
+     - ``make lane-place``
+     - e448d23
+     - placement
+     - +21.3
+     - 0
+     - +11.2 / not run
+     - \-
+     - \-
+     - 6,402
+   * - lane
+     - ``make lane-cts``
+     - e448d23
+     - clock tree
+     - -4.9
+     - -7.8
+     - -5.0 / -3.2
+     - \-
+     - \-
+     - 7,611
+   * - lane
+     - ``make lane-groute``
+     - e448d23
+     - global route
+     - -22.6
+     - -443
+     - +22.9 / +10.0
+     - 0
+     - \-
+     - 7,663
+   * - lane
+     - ``make lane-route``
+     - e448d23
+     - detailed route, stopped in its fourth pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - about 5,100
+     - \-
+   * - top
+     - ``make top-place``
+     - cdac38a
+     - placement
+     - -167
+     - -16,700
+     - not run
+     - \-
+     - \-
+     - 4,164
+   * - top
+     - ``make top-place``
+     - 056c19d
+     - placement
+     - -225.3
+     - -6,689
+     - not run
+     - \-
+     - \-
+     - not read
+   * - top
+     - ``make top-place``
+     - ad2faae
+     - placement
+     - +1.8
+     - 0
+     - not run
+     - \-
+     - \-
+     - 3,476
