@@ -66,9 +66,102 @@ ci-early: $(LANE_DIR)/3_place.odb $(TOP_DIR)/synth.v
 
 .PHONY: lane-scan-shift lane-reset-xcheck
 
-lane-scan-shift: $(LANE_DIR)/3_place.odb
-	python3 scripts/scan_shift.py sts_lane 4
+lane-scan-shift: $(LANE_DIR)/final.v
+	python3 scripts/scan_shift.py sts_lane 4 --netlist $(LANE_DIR)/final.v
 
 lane-reset-xcheck: $(LANE_DIR)/synth.v
 	scripts/reset_xcheck.sh
 	scripts/reset_xcheck.sh --netlist $(LANE_DIR)/synth.v --tag synth
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with every lane
+# ----------------------------------------------------------------------------
+
+OWN_DIR           ?= $(BUILD)/own_checks
+FLAT_DIR          ?= $(OWN_DIR)/flat_timing
+FLAT_THREADS      ?= 2
+FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final.v
+FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
+FLAT_TOP_SPEF     ?= $(TOP_DIR)/final.spef
+FLAT_LANE_SPEF    ?= $(LANE_DIR)/final.spef
+FLAT_FUNC_SDC     ?= constraints/sts_top_func.sdc
+FLAT_SHIFT_SDC    ?= constraints/sts_top_shift.sdc
+
+FLAT_ENV = TECH_DIR=$(TECH_DIR) THREADS=$(FLAT_THREADS) \
+           TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+           TOP_SPEF=$(FLAT_TOP_SPEF) LANE_SPEF=$(FLAT_LANE_SPEF)
+FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing top-scan-shift top-reset-xcheck own-check-faults
+
+# One session a corner and mode, each with one corner loaded. Every session
+# runs even after a failure, and a session without a verdict fails.
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    sdc=$(FLAT_FUNC_SDC); [ $$mode = shift ] && sdc=$(FLAT_SHIFT_SDC); \
+	    log=$(FLAT_DIR)/$${corner}_$$mode.log; \
+	    $(FLAT_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	      $(FLAT_STA) > $$log 2>&1 || status=1; \
+	    grep -h "^flat timing \|^FLAT TIMING" $$log; \
+	    grep -q "^FLAT TIMING PASS" $$log || { status=1; grep -q "^FLAT TIMING FAIL" $$log || \
+	      echo "FLAT TIMING FAIL ($$corner $$mode): no verdict, see $$log"; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset simulations of the top
+# ----------------------------------------------------------------------------
+
+SCAN_TOP_NETLIST  ?= $(TOP_DIR)/final.v
+SCAN_LANE_NETLIST ?= $(LANE_DIR)/final.v
+
+top-scan-shift: $(TOP_DIR)/final.v $(LANE_DIR)/final.v
+	python3 scripts/scan_shift.py sts_top 8 --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST)
+
+top-reset-xcheck: $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
+	scripts/reset_xcheck.sh --level sts_top
+	scripts/reset_xcheck.sh --level sts_top --netlist $(TOP_DIR)/synth.v --netlist $(LANE_DIR)/synth.v --tag synth
+
+# ----------------------------------------------------------------------------
+# Own checks on their bad inputs
+# ----------------------------------------------------------------------------
+
+FAULT_DIR ?= $(OWN_DIR)/faults
+
+# Each check must fail on its bad input with the expected message.
+own-check-faults:
+	mkdir -p $(FAULT_DIR)
+	$(FLAT_ENV) TOP_SPEF=$(FLAT_LANE_SPEF) CORNER=slow MODE=func SDC_FILE=$(FLAT_FUNC_SDC) \
+	  REPORT=$(FAULT_DIR)/flat_spef.rpt $(FLAT_STA) > $(FAULT_DIR)/flat_spef.log 2>&1; test $$? -ne 0
+	grep -q "FLAT TIMING FAIL (slow func): .* is a SPEF of 'sts_lane', not of sts_top" $(FAULT_DIR)/flat_spef.log
+	$(FLAT_ENV) TOP_NETLIST=$(FAULT_DIR)/missing.v CORNER=fast MODE=shift SDC_FILE=$(FLAT_SHIFT_SDC) \
+	  REPORT=$(FAULT_DIR)/flat_missing.rpt $(FLAT_STA) > $(FAULT_DIR)/flat_missing.log 2>&1; test $$? -ne 0
+	grep -q "FLAT TIMING FAIL (fast shift): missing input '.*missing.v'" $(FAULT_DIR)/flat_missing.log
+	$(FLAT_ENV) CORNER=slow MODE=func SDC_FILE=tests/cases/sts_top_tight.sdc \
+	  REPORT=$(FAULT_DIR)/flat_tight.rpt $(FLAT_STA) > $(FAULT_DIR)/flat_tight.log 2>&1; test $$? -ne 0
+	grep -q "FLAT TIMING FAIL (slow func): .*setup wns -" $(FAULT_DIR)/flat_tight.log
+	python3 tests/cases/scan_chain_fault.py sts_top 0 skip $(FAULT_DIR)/sts_top_skip.v \
+	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST)
+	python3 scripts/scan_shift.py sts_top 8 --netlist $(FAULT_DIR)/sts_top_skip.v --netlist $(SCAN_LANE_NETLIST) \
+	  --tag sts_top_skip > $(FAULT_DIR)/scan_top_skip.log 2>&1; test $$? -ne 0
+	grep -q "SCAN SHIFT FAIL: chain cannot be traced: scan_in\[0\]: .* reaches 2 scan endpoints" $(FAULT_DIR)/scan_top_skip.log
+	python3 tests/cases/scan_chain_fault.py sts_top 4 clock $(FAULT_DIR)/sts_top_clock.v --clock core_clk \
+	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST)
+	python3 scripts/scan_shift.py sts_top 8 --netlist $(FAULT_DIR)/sts_top_clock.v --netlist $(SCAN_LANE_NETLIST) \
+	  --tag sts_top_clock > $(FAULT_DIR)/scan_top_clock.log 2>&1; test $$? -ne 0
+	grep -q "^chain 4  domain 1 .* FAIL$$" $(FAULT_DIR)/scan_top_clock.log
+	python3 tests/cases/scan_chain_fault.py sts_lane 1 enable $(FAULT_DIR)/sts_lane_enable.v
+	python3 scripts/scan_shift.py sts_lane 4 --netlist $(FAULT_DIR)/sts_lane_enable.v \
+	  --tag sts_lane_enable > $(FAULT_DIR)/scan_lane_enable.log 2>&1; test $$? -ne 0
+	grep -q "^chain 1  domain 0 .* FAIL$$" $(FAULT_DIR)/scan_lane_enable.log
+	scripts/reset_xcheck.sh --swap tests/cases/sts_release_queue_no_reset.sv \
+	  --tag no_reset > $(FAULT_DIR)/reset_lane.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL rel_valid is x at" $(FAULT_DIR)/reset_lane.log
+	scripts/reset_xcheck.sh --level sts_top --swap tests/cases/sts_rel_node_no_reset.sv \
+	  --tag no_reset > $(FAULT_DIR)/reset_top.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL rel_valid is x " $(FAULT_DIR)/reset_top.log
+	@echo "every own check failed on its bad input"

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# reset_xcheck.sh : four-state reset check of the lane in Icarus
+# reset_xcheck.sh : four-state reset check of a level in Icarus
 # ----------------------------------------------------------------------------
-# Usage: scripts/reset_xcheck.sh [--netlist FILE] [--swap FILE]... [--tag NAME]
+# Usage: scripts/reset_xcheck.sh [--level sts_lane|sts_top] [--netlist FILE]...
+#                                [--swap FILE]... [--tag NAME]
+# A top netlist is given first, then the lane's.
 
 set -euo pipefail
 
@@ -17,17 +19,27 @@ absolute() {
   esac
 }
 
-netlist=""
+level=sts_lane
+netlists=()
 swaps=()
 tag=""
 while [ $# -gt 0 ]; do
   case "$1" in
-    --netlist) netlist=$(absolute "$2"); shift 2 ;;
+    --level)   level="$2"; shift 2 ;;
+    --netlist) netlists+=("$(absolute "$2")"); shift 2 ;;
     --swap)    swaps+=("$(absolute "$2")"); shift 2 ;;
     --tag)     tag="$2"; shift 2 ;;
     *)         echo "reset_xcheck: unknown argument $1" >&2; exit 2 ;;
   esac
 done
+
+# Bench, file prefix and netlist count of each level
+case "$level" in
+  sts_lane) bench_top=reset_xcheck_tb;     prefix=reset_xcheck;     wanted=1 ;;
+  sts_top)  bench_top=reset_xcheck_top_tb; prefix=reset_xcheck_top; wanted=2 ;;
+  *)        echo "reset_xcheck: unknown level $level" >&2; exit 2 ;;
+esac
+bench=tests/$bench_top.sv
 
 cd "$root"
 
@@ -45,10 +57,10 @@ done
 # Sources
 # ----------------------------------------------------------------------------
 
-if [ -z "$netlist" ]; then
+if [ "${#netlists[@]}" -eq 0 ]; then
   [ -n "$tag" ] || tag=rtl
   mapfile -t design < <(python3 -c \
-    'import json; print("\n".join(json.load(open("designs/sts_lane.json"))["files"]))')
+    'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
 
   # A swapped file replaces the design file that holds the same module.
   for swap in "${swaps[@]+"${swaps[@]}"}"; do
@@ -71,15 +83,21 @@ if [ -z "$netlist" ]; then
   done
   sources=(tests/icg_cell.sv sim/*.sv "${design[@]}")
 else
-  [ -n "$tag" ] || tag=$(basename "$netlist" .v)
+  [ -n "$tag" ] || tag=$(basename "${netlists[0]}" .v)
   if [ "${#swaps[@]}" -gt 0 ]; then
     echo "reset_xcheck: --swap applies to the RTL only" >&2
     exit 2
   fi
-  if [ ! -f "$netlist" ]; then
-    echo "RESET XCHECK FAIL: no netlist $netlist"
+  if [ "${#netlists[@]}" -ne "$wanted" ]; then
+    echo "RESET XCHECK FAIL: $level takes $wanted netlists, ${#netlists[@]} given"
     exit 1
   fi
+  for netlist in "${netlists[@]}"; do
+    if [ ! -f "$netlist" ]; then
+      echo "RESET XCHECK FAIL: no netlist $netlist"
+      exit 1
+    fi
+  done
 
   # The kit ships its cell models for RVT alone. Each netlist flavour gets a
   # renamed copy in the build area, with the UDPs and functions unchanged.
@@ -94,27 +112,27 @@ else
 
   # Physical cells such as taps have no function and no pins, and get an
   # empty module.
-  stubs="$out_dir/reset_xcheck_${tag}.stubs.v"
+  stubs="$out_dir/${prefix}_${tag}.stubs.v"
   : > "$stubs"
-  for cell in $(sed -n 's/^ *\([A-Za-z0-9_]*\) [^ ]* *();$/\1/p' "$netlist" | sort -u); do
+  for cell in $(sed -n 's/^ *\([A-Za-z0-9_]*\) [^ ]* *();$/\1/p' "${netlists[@]}" | sort -u); do
     if ! grep -q "^module ${cell} " "$cells"; then
       printf 'module %s ();\nendmodule\n' "$cell" >> "$stubs"
     fi
   done
-  sources=("$cells" "$stubs" sim/*.sv "$netlist")
+  sources=("$cells" "$stubs" sim/*.sv "${netlists[@]}")
 fi
 
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 
-image="$out_dir/reset_xcheck_${tag}.vvp"
-log="$out_dir/reset_xcheck_${tag}.log"
+image="$out_dir/${prefix}_${tag}.vvp"
+log="$out_dir/${prefix}_${tag}.log"
+compile_log="$out_dir/${prefix}_${tag}.compile.log"
 
-if ! iverilog -g2012 -s reset_xcheck_tb -o "$image" tests/reset_xcheck_tb.sv "${sources[@]}" \
-     > "$out_dir/reset_xcheck_${tag}.compile.log" 2>&1; then
-  grep -v "sorry:" "$out_dir/reset_xcheck_${tag}.compile.log" | head -20 || true
-  echo "RESET XCHECK FAIL: iverilog stopped, see $out_dir/reset_xcheck_${tag}.compile.log"
+if ! iverilog -g2012 -s "$bench_top" -o "$image" "$bench" "${sources[@]}" > "$compile_log" 2>&1; then
+  grep -v "sorry:" "$compile_log" | head -20 || true
+  echo "RESET XCHECK FAIL: iverilog stopped, see $compile_log"
   exit 1
 fi
 
@@ -127,7 +145,7 @@ if [ "$status" -ne 0 ]; then
   exit 1
 fi
 if grep -q "FAIL" "$log" || ! grep -q "^RESET XCHECK PASS$" "$log"; then
-  echo "RESET XCHECK FAIL ($tag)"
+  echo "RESET XCHECK FAIL ($level $tag)"
   exit 1
 fi
-echo "RESET XCHECK PASS ($tag)"
+echo "RESET XCHECK PASS ($level $tag)"

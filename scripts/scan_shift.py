@@ -20,6 +20,12 @@ THREADS   = 2
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 LIBERTY_FLAVOURS = ["LVT", "RVT", "SLVT"]
 
+# Clock domain of each chain: 0 core_clk, 1 feed_clk, 2 ring_clk
+CHAIN_DOMAINS = {
+    "sts_lane": [0, 0, 0, 0],
+    "sts_top":  [0, 0, 0, 0, 1, 1, 1, 2],
+}
+
 
 class TraceError(Exception):
     pass
@@ -337,6 +343,7 @@ class Tracer:
     def trace(self, name, start, expected=None):
         _, _, outputs, _, _ = self.view(name)
         members = []
+        blocks  = []
         parity  = 0
         net     = start
         visited = set()
@@ -351,7 +358,7 @@ class Tracer:
             if kind == "port":
                 if expected is not None and item != expected:
                     raise TraceError(f"{start} ends at {item}, not {expected}")
-                return members, parity, item
+                return members, parity, item, blocks
             if item.name in visited:
                 raise TraceError(f"{start} loops back to {bare(item.name)}")
             visited.add(item.name)
@@ -363,6 +370,7 @@ class Tracer:
             else:
                 inner, inner_parity, leaves = self.trace_block(item.cell, pin)
                 members += [f"{bare(item.name)}/{member}" for member in inner]
+                blocks.append((bare(item.name), pin))
                 parity  ^= inner_parity
                 net = outputs.get((item.name, leaves))
             if net is None:
@@ -370,7 +378,8 @@ class Tracer:
 
     def trace_block(self, cell, pin):
         if (cell, pin) not in self.cache:
-            self.cache[(cell, pin)] = self.trace(cell, pin)
+            members, parity, port, _ = self.trace(cell, pin)
+            self.cache[(cell, pin)] = (members, parity, port)
         return self.cache[(cell, pin)]
 
     def count_flops(self, name):
@@ -391,45 +400,29 @@ class Tracer:
         return f"{pin} of {bare(item.name)}"
 
 
+# Blocks that a chain passes in order, each with the chain input it enters
+def chain_blocks(level, chain):
+    if level == "sts_top" and chain < 4:
+        return [(f"u_lane{index}", f"scan_in[{chain}]") for index in range(8)]
+    return []
+
+
+# The lane's flow writes "chain 0 flops 1829 first A last B", the top's a
+# header and then "0 core_clk 600 A B". Either counts the level's own flops.
 def read_chain_report(path):
     chains = {}
     for line in Path(path).read_text().splitlines():
-        match = re.fullmatch(r"chain (\d+) flops (\d+) first (\S+) last (\S+)", line.strip())
-        if not match:
-            fail(f"unparsed line in {path}: {line}")
-        chains[int(match.group(1))] = (int(match.group(2)), bare(match.group(3)), bare(match.group(4)))
+        fields = line.split()
+        lane   = re.fullmatch(r"chain (\d+) flops (\d+) first (\S+) last (\S+)", line.strip())
+        if lane:
+            chains[int(lane.group(1))] = (int(lane.group(2)), bare(lane.group(3)), bare(lane.group(4)))
+        elif fields == ["chain", "domain", "flops", "first", "last"]:
+            continue
+        elif len(fields) == 5 and fields[0].isdigit() and fields[2].isdigit():
+            chains[int(fields[0])] = (int(fields[2]), bare(fields[3]), bare(fields[4]))
+        else:
+            fail(f"unparsed line in {shown(path)}: {line}")
     return chains
-
-
-# ----------------------------------------------------------------------------
-# Fault copy
-# ----------------------------------------------------------------------------
-
-# The fault moves one SI pin from the net of its chain neighbour to the net one
-# flop further up the chain, so that the chain loses a flop and its parity.
-def write_fault(netlist, text, modules, top, members, chain):
-    module    = modules[top]
-    instances = {bare(name): instance for name, instance in module.instances.items()}
-    positions = [position for position in range(1, len(members))
-                 if members[position] in instances and members[position - 1] in instances]
-    if not positions:
-        fail(f"chain {chain} has no two neighbouring flops in {top} itself")
-    position = positions[len(positions) // 2]
-    victim   = instances[members[position]]
-    skipped  = instances[members[position - 1]]
-    old_net  = victim.connections["SI"][0]
-    new_net  = skipped.connections["SI"][0]
-    end      = text.index(";", victim.start)
-    statement = text[victim.start:end]
-    pattern  = re.compile(r"\.SI\(\s*" + re.escape(old_net) + r"\s*\)")
-    if len(pattern.findall(statement)) != 1:
-        fail(f"cannot find the SI connection of {members[position]}")
-    statement = pattern.sub(lambda match: f".SI({new_net} )", statement)
-    faulty = OUT_DIR / f"{Path(netlist).stem}_fault{chain}.v"
-    faulty.write_text(text[:victim.start] + statement + text[end:])
-    print(f"fault: SI of {members[position]} (flop {position} of chain {chain}) moved from "
-          f"{bare(old_net)} to {bare(new_net)}, written to {shown(faulty)}")
-    return faulty
 
 
 # ----------------------------------------------------------------------------
@@ -462,10 +455,13 @@ def main():
     parser.add_argument("--netlist", action="append", default=[],
                         help="netlist of the level, then of any hardened block in it (default: final, else placed)")
     parser.add_argument("--chains-file", help="take lengths from the flow's chain report instead of tracing")
-    parser.add_argument("--fault", type=int, metavar="CHAIN", help="simulate a copy with one SI of CHAIN moved")
     parser.add_argument("--margin", type=int, default=64, help="pattern bits beyond the chain length")
     parser.add_argument("--tag", help="name of the build folder and logs")
     options = parser.parse_args()
+
+    if options.level not in CHAIN_DOMAINS or len(CHAIN_DOMAINS[options.level]) != options.chains:
+        fail(f"{options.level} with {options.chains} chains has no clock domains listed")
+    domains = CHAIN_DOMAINS[options.level]
 
     OUT_DIR.mkdir(parents=True, exist_ok=True)
     for tool in ("yosys", "verilator"):
@@ -477,18 +473,16 @@ def main():
     library = Library([models, ICG_MODEL] + sorted((ROOT / "sim").glob("*.sv")))
     netlists = [os.path.abspath(path) for path in options.netlist] or [level_netlist(options.level)]
     modules  = {}
-    texts    = {}
     pending  = list(netlists)
     while pending:
         for netlist in pending:
             if not Path(netlist).exists():
                 fail(f"no netlist {netlist}")
             try:
-                found, text = read_netlist(netlist)
+                found, _ = read_netlist(netlist)
             except TraceError as error:
                 fail(str(error))
             modules.update(found)
-            texts[netlist] = text
 
         # A hardened block takes its own flow's netlist unless one was given.
         pending = []
@@ -510,14 +504,23 @@ def main():
     tracer  = Tracer(modules, library)
     lengths = []
     traced  = []
+    own     = []
     broken  = None
     try:
         for chain in range(options.chains):
-            members, parity, _ = tracer.trace(options.level, f"scan_in[{chain}]", f"scan_out[{chain}]")
+            members, parity, _, blocks = tracer.trace(options.level, f"scan_in[{chain}]", f"scan_out[{chain}]")
+            if not members:
+                raise TraceError(f"chain {chain} holds no flop")
+            expected = chain_blocks(options.level, chain)
+            if blocks != expected:
+                raise TraceError(f"chain {chain} passes {' '.join(f'{name}.{pin}' for name, pin in blocks) or 'no block'}"
+                                 f", not {' '.join(f'{name}.{pin}' for name, pin in expected) or 'no block'}")
             traced.append(members)
+            own.append([member for member in members if not member.startswith(tuple(f"{name}/" for name, _ in blocks))])
             lengths.append((len(members), parity))
-            print(f"chain {chain}: traced {len(members)} flops, {'inverting' if parity else 'not inverting'}, "
-                  f"first {members[0] if members else '-'}, last {members[-1] if members else '-'}")
+            print(f"chain {chain}: traced {len(members)} flops ({len(own[-1])} of {options.level} itself"
+                  f"{', then ' + ' '.join(name for name, _ in blocks) if blocks else ''}), "
+                  f"{'inverting' if parity else 'not inverting'}, first {members[0]}, last {members[-1]}")
         total = tracer.count_flops(options.level)
         if total != sum(length for length, _ in lengths):
             raise TraceError(f"{total - sum(length for length, _ in lengths)} of {total} scan flops are on no chain")
@@ -541,23 +544,16 @@ def main():
         elif Path(report).stat().st_mtime > Path(netlists[0]).stat().st_mtime:
             print(f"{shown(report)} is newer than the netlist and is not compared")
         else:
-            for chain, members in enumerate(traced):
+            for chain, members in enumerate(own):
                 count, first, last = reported[chain]
-                if (count, first, last) != (len(members), members[0], members[-1]):
-                    fail(f"chain {chain} traced as {len(members)} flops from {members[0]} to {members[-1]}, "
-                         f"{shown(report)} has {count} from {first} to {last}")
+                ends = (members[0], members[-1]) if members else ("-", "-")
+                if (count, first, last) != (len(members), *ends):
+                    fail(f"chain {chain} traced as {len(members)} flops of {options.level} from {ends[0]} to "
+                         f"{ends[1]}, {shown(report)} has {count} from {first} to {last}")
             print(f"traced chains agree with {shown(report)}")
 
-    # Fault
-    simulated = netlists
-    if options.fault is not None:
-        if not traced:
-            fail("a fault copy needs a traceable netlist")
-        simulated = [str(write_fault(netlists[0], texts[netlists[0]], modules, options.level,
-                                     traced[options.fault], options.fault))] + netlists[1:]
-
     # Models for cells without a Liberty function
-    tag   = options.tag or f"{options.level}{'' if options.fault is None else f'_fault{options.fault}'}"
+    tag   = options.tag or options.level
     stubs = OUT_DIR / f"scan_{tag}.stubs.v"
     known = set(library.pins) | set(modules)
     lines = []
@@ -579,7 +575,7 @@ def main():
     if options.level == "sts_top":
         command.append("+define+SCAN_TOP")
     command += [str(BENCH), str(ICG_MODEL), str(models), str(stubs)]
-    command += [str(path) for path in sorted((ROOT / "sim").glob("*.sv"))] + simulated
+    command += [str(path) for path in sorted((ROOT / "sim").glob("*.sv"))] + netlists
     print(f"building {build.relative_to(ROOT)} with Verilator")
     if run(command, OUT_DIR / f"scan_{tag}.build.log") != 0:
         fail(f"Verilator build failed, see {OUT_DIR / f'scan_{tag}.build.log'}")
@@ -587,7 +583,7 @@ def main():
     # Shift
     arguments = [f"+margin={options.margin}", "+verilator+rand+reset+2", "+verilator+seed+7"]
     for chain, (length, parity) in enumerate(lengths):
-        arguments += [f"+length{chain}={length}", f"+parity{chain}={parity}"]
+        arguments += [f"+length{chain}={length}", f"+parity{chain}={parity}", f"+domain{chain}={domains[chain]}"]
     log = OUT_DIR / f"scan_{tag}.log"
     try:
         result = subprocess.run([str(build / "scan_shift")] + arguments, capture_output=True, text=True,
