@@ -565,6 +565,32 @@ module sts_top_tb;
   logic [162:0] core_inputs_sampled;
   bit           core_inputs_judged = 1'b0;
 
+  // Release merge fairness. While it is watched, every lane that still owes
+  // at least MERGE_BACKLOG releases must give one within MERGE_GAP releases.
+  localparam int MERGE_BACKLOG = 16;
+  localparam int MERGE_GAP     = 32;
+
+  bit     merge_watch = 1'b0;
+  longint merge_count = 0;
+  longint merge_last  [8];
+  longint merge_worst = 0;
+
+  function automatic void merge_start();
+    merge_watch = 1'b1;
+    merge_worst = 0;
+    for (int k = 0; k < 8; k++)
+      merge_last[k] = merge_count;
+  endfunction
+
+  function automatic void merge_observe(int lane);
+    merge_count++;
+    merge_last[lane] = merge_count;
+    for (int k = 0; k < 8; k++)
+      if (expected[2 * k].size() + expected[2 * k + 1].size() >= MERGE_BACKLOG &&
+          merge_count - merge_last[k] > merge_worst)
+        merge_worst = merge_count - merge_last[k];
+  endfunction
+
   always @(posedge core_clk)
     if (core_inputs_judged && !core_reset_low && core_inputs_sampled !== {cmd_valid, cmd_data, evt_valid, evt_data, rel_ready})
       fail($sformatf("bench changed core inputs between the falling and the rising edge: %h now %h",
@@ -616,6 +642,8 @@ module sts_top_tb;
         last_release_edge = edge_next;
         release_cycles++;
         check_release(rel_data);
+        if (merge_watch)
+          merge_observe(rel_data[63:61]);
       end
     end
   end
@@ -1497,6 +1525,133 @@ module sts_top_tb;
     if (right_after_count < 8 || pairs < 30)
       fail("ordering cases did not occur often enough");
     check_lane_counters(2);
+
+    full_sides();
+  endtask
+
+  // ==========================================================================
+  // Full sides at one price, the scrub walk and the merge under load
+  // ==========================================================================
+
+  localparam int FILL_HANDLE = 100;
+  localparam int RISE_FILL   = 200_000;
+  localparam int FALL_FILL   = 300_000;
+  localparam int SCRUB_LIMIT = 16_000;
+
+  // Orders at one price arrive in key order, so order n of a filled side
+  // rests at position n of the heap's depth-first order.
+  function automatic int heap_level(int position);
+    int level;
+    int size;
+    level = 0;
+    size  = SIDE_SIZE;
+    while (position != 0) begin
+      size     = (size - 1) / 4;
+      position = (position - 1) % size;
+      level++;
+    end
+    return level;
+  endfunction
+
+  // Stale copies under live parents at every level: the leaves of the
+  // first subtree of the root, the level-3 slots of the second, the level-2
+  // slots and a third of the leaves of the third, and the last subtree's own
+  // root with half of its leaves.
+  function automatic bit fill_cancelled(int position);
+    int level;
+    if (position == 0)
+      return 1'b0;
+    level = heap_level(position);
+    case ((position - 1) / ((SIDE_SIZE - 1) / 4))
+      0:       return level == 4;
+      1:       return level == 3;
+      2:       return level == 2 || (level == 4 && position % 3 == 0);
+      default: return level == 1 || (level == 4 && position % 2 == 1);
+    endcase
+  endfunction
+
+  function automatic int stale_copies(int index);
+    int count;
+    count = 0;
+    foreach (resting[index][i])
+      if (resting[index][i].gen[3:0] != generation[index][resting[index][i].hndl])
+        count++;
+    return count;
+  endfunction
+
+  function automatic int all_stale_copies();
+    int count;
+    count = 0;
+    for (int i = 0; i < 16; i++)
+      count += stale_copies(i);
+    return count;
+  endfunction
+
+  task automatic full_sides();
+    int waited;
+    int cancelled;
+
+    // empty every heap
+    rel_ready_pct = 100;
+    for (int k = 0; k < 8; k++) begin
+      event_at(k, BAND);
+      event_at(k, -1);
+    end
+    drain();
+    for (int i = 0; i < 16; i++)
+      if (resting[i].size() != 0)
+        fail($sformatf("lane %0d side %0d not empty before the fill", i / 2, i % 2));
+
+    // every side to capacity, one price a side, sides interleaved
+    for (int n = 0; n < SIDE_SIZE; n++)
+      for (int i = 0; i < 16; i++)
+        insert(i / 2, i % 2, FILL_HANDLE + n, i % 2 == 0 ? RISE_FILL : FALL_FILL);
+    core_tick(40);
+    for (int k = 0; k < 8; k++) begin
+      expect_register(k, 4, SIDE_SIZE, "rise occupancy of a full side");
+      expect_register(k, 5, SIDE_SIZE, "fall occupancy of a full side");
+    end
+
+    // full-side and band refusals
+    for (int i = 0; i < 16; i++) begin
+      insert(i / 2, i % 2, FILL_HANDLE + SIDE_SIZE, i % 2 == 0 ? RISE_FILL : FALL_FILL);
+      insert(i / 2, i % 2, FILL_HANDLE + SIDE_SIZE + 1, BAND + 7);
+    end
+    drain();
+
+    // stale copies under live parents, then an idle scrub must find them all
+    cancelled = 0;
+    for (int n = 0; n < SIDE_SIZE; n++)
+      if (fill_cancelled(n)) begin
+        cancelled++;
+        for (int i = 0; i < 16; i++)
+          cancel(i / 2, i % 2, FILL_HANDLE + n);
+      end
+    core_align();
+    for (waited = 0; waited < SCRUB_LIMIT && (all_stale_copies() != 0 || pending_releases() != 0); waited++)
+      core_tick();
+    note($sformatf("%0d of %0d copies a side cancelled, scrubbed within %0d cycles", cancelled, SIDE_SIZE, waited));
+    for (int i = 0; i < 16; i++)
+      if (stale_copies(i) != 0)
+        fail($sformatf("lane %0d side %0d: %0d stale copies not scrubbed within %0d idle cycles",
+                       i / 2, i % 2, stale_copies(i), SCRUB_LIMIT));
+    for (int k = 0; k < 8; k++) begin
+      expect_register(k, 4, resting[2 * k].size(), "rise occupancy after the scrub");
+      expect_register(k, 5, resting[2 * k + 1].size(), "fall occupancy after the scrub");
+    end
+
+    // both sides of every lane crossed at once
+    for (int k = 0; k < 8; k++)
+      event_at(k, (RISE_FILL + FALL_FILL) / 2);
+    core_tick(40);
+    merge_start();
+    drain(20_000);
+    merge_watch = 1'b0;
+    note($sformatf("merge under load: longest wait of a backlogged lane %0d releases", merge_worst));
+    if (merge_worst > MERGE_GAP)
+      fail($sformatf("a backlogged lane waited %0d releases at the merge, limit %0d", merge_worst, MERGE_GAP));
+    for (int k = 0; k < 8; k++)
+      check_lane_counters(k);
   endtask
 
   // ==========================================================================
@@ -1632,6 +1787,53 @@ module sts_top_tb;
       if (lane_live[k] + lane_drops[k] < 20)
         fail($sformatf("lane %0d gave few releases", k));
     check_lane_counters(4);
+
+    for (int k = 0; k < 8; k++) begin
+      stalled_side(k, 0);
+      stalled_side(k, 1);
+    end
+    check_lane_counters(3);
+  endtask
+
+  // A side stalled on release credits is offered commands in every cycle.
+  // Its queue must fill without losing one, which the error register and
+  // the release sequence numbers show.
+  task automatic stalled_side(int lane, int side);
+    int taken;
+    int low_before;
+    int far;
+    far = side == 0 ? 60_000 : 10;
+
+    for (int i = 0; i < 40; i++)
+      insert(lane, side, 300 + i, 1000 + i);
+    core_tick(20);
+    rel_ready_pct = 0;
+    event_at(lane, side == 0 ? 1040 : 1000);
+    core_tick(40);
+
+    low_before = ready_low_cycles;
+    taken      = 0;
+    core_align();
+    cmd_data  = make_cmd(1, side, plan_contract[lane], 400, plan_base[lane] + far);
+    cmd_valid = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      core_tick();
+      if (cmd_taken) begin
+        taken++;
+        cmd_data = make_cmd(1, side, plan_contract[lane], 400 + taken,
+                            plan_base[lane] + far + (side == 0 ? -taken : taken));
+      end
+    end
+    cmd_valid = 1'b0;
+    if (taken < 4 || ready_low_cycles - low_before < 20)
+      fail($sformatf("lane %0d side %0d: stalled side took %0d commands, cmd_ready low for %0d cycles",
+                     lane, side, taken, ready_low_cycles - low_before));
+
+    rel_ready_pct = 100;
+    drain();
+    expect_register(lane, 10, 0, $sformatf("lane %0d command overflow after a stalled side", lane));
+    event_at(lane, side == 0 ? far : 0);
+    drain();
   endtask
 
   // ==========================================================================
@@ -1808,6 +2010,23 @@ module sts_top_tb;
     check_occupancy(3);
     expect_register(3, 4, 0, "rise occupancy");
     expect_register(3, 5, 0, "fall occupancy");
+
+    // Every sequence bit of every lane is set both ways and read back from
+    // the register and from the releases. Bits above 23 are not stored.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int k = 0; k < 8; k++) begin
+        ring_write(k, 2, pattern == 0 ? 32'hff55_5555 : 32'h00aa_aaaa);
+        ring_write(k, 3, pattern == 0 ? 32'h00aa_aaaa : 32'hff55_5555);
+        expect_register(k, 2, next_seq[2 * k], "rise sequence pattern");
+        expect_register(k, 3, next_seq[2 * k + 1], "fall sequence pattern");
+        insert(k, 0, 90, 300);
+        insert(k, 1, 91, 300);
+      end
+      for (int k = 0; k < 8; k++)
+        event_at(k, 300);
+      drain();
+    end
+    expect_register(2, 2, next_seq[4], "rise sequence after the patterns");
   endtask
 
   // ==========================================================================
