@@ -119,7 +119,7 @@ module sts_ring_port (
         IDLE: begin
           reply_index <= '0;
           if (frame_end && !frame_discard) begin
-            state       <= core_reset_n ? WAIT : REPLY;
+            state       <= state_t'(core_reset_n ? WAIT : REPLY);
             reply_fault <= !core_reset_n;
           end
         end
