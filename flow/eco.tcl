@@ -5,7 +5,20 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_database 6_route.odb
-load_routed_constraints eco_before.spef
+
+# The route stage's extraction of this database is read, not made again
+proc read_route_parasitics {} {
+  global corners result_dir
+  foreach corner $corners {
+    read_spef -corner $corner [file join $result_dir route.spef]
+  }
+}
+
+set ::clock_tree_built 1
+load_constraints
+read_route_parasitics
+read_sdc $::env(SDC_FILE)
+read_route_parasitics
 report_summary eco_before
 
 set block [ord::get_db_block]
@@ -42,16 +55,19 @@ set before [net_signatures]
 # Repair
 # ----------------------------------------------------------------------------
 
-# A routed database keeps no global routes, and the resizer builds every
-# changed net from them, so the nets are routed globally once more first.
-# Their detailed wires stay as they are.
+# The router's callbacks follow every resized cell, so the nets are routed
+# globally first (without it the resizer stops with signal 11). Rebuffering
+# then builds trees from these routes and stops with RSZ-0074, so setup is
+# repaired by threshold swaps and sizing alone, with changed nets estimated
+# from placement. Every other net keeps its extracted parasitics.
 set_global_routing_layer_adjustment $tech(layer,min)-$tech(layer,max,$top) $route(adjustment)
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.15
 global_route -congestion_iterations $route(congestion_iterations)
-global_route -start_incremental
+estimate_parasitics -placement
+read_route_parasitics
 unset_case_analysis [get_ports $design(scan_enable)]
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 -sequence vt_swap,sizeup
 repair_timing -hold -hold_margin $route(hold_margin)
 read_sdc $::env(SDC_FILE)
 detailed_placement
@@ -70,8 +86,10 @@ foreach name [dict keys $after] {
   incr dirty
 }
 puts "eco: $dirty nets rerouted"
-global_route -end_incremental
 global_connect
+
+# Guides again for the nets whose wires were removed
+global_route -congestion_iterations $route(congestion_iterations)
 
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets
