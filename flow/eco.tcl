@@ -27,8 +27,8 @@ set block [ord::get_db_block]
 # Net snapshot
 # ----------------------------------------------------------------------------
 
-# A net whose pins, or whose cells' masters or places, change in the repair
-# loses its wires and is routed again. Every other net keeps its wiring.
+# Cells are compared by place and footprint, so a threshold swap leaves a
+# net unchanged.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -38,8 +38,9 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        $footprint [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] {
       lappend pins [list [$bterm getName]]
@@ -55,11 +56,12 @@ set before [net_signatures]
 # Repair
 # ----------------------------------------------------------------------------
 
-# The router's callbacks follow every resized cell, so the nets are routed
-# globally first (without it the resizer stops with signal 11). Rebuffering
-# then builds trees from these routes and stops with RSZ-0074, so setup is
-# repaired by threshold swaps and sizing alone, with changed nets estimated
-# from placement. Every other net keeps its extracted parasitics.
+# The router's callbacks follow every swapped cell, so the nets are routed
+# globally first (without it the resizer stops with signal 11). Setup is
+# repaired by threshold swaps alone: the three flavours share one layout,
+# so no wire changes. Sizing and hold buffers moved their neighbours, and
+# the routes again then stopped with DRT-1231 on untouched pins in each of
+# several rounds, every round starting the router from its first pass.
 set_global_routing_layer_adjustment $tech(layer,min)-$tech(layer,max,$top) $route(adjustment)
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.15
@@ -67,41 +69,21 @@ global_route -congestion_iterations $route(congestion_iterations)
 estimate_parasitics -placement
 read_route_parasitics
 unset_case_analysis [get_ports $design(scan_enable)]
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 -sequence vt_swap,sizeup
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 -sequence vt_swap
 read_sdc $::env(SDC_FILE)
-detailed_placement
-check_placement -verbose
 
-set after [net_signatures]
-set dirty 0
-foreach name [dict keys $after] {
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
+# Any net that changed would need its wires again
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr dirty
 }
-puts "eco: $dirty nets rerouted"
+if {$changed > 0} {
+  error "eco: the repair changed $changed nets"
+}
 global_connect
 
-# Guides again for the nets whose wires were removed
-global_route -congestion_iterations $route(congestion_iterations)
-
-# ----------------------------------------------------------------------------
-# Detailed route of the touched nets
-# ----------------------------------------------------------------------------
-
-set violations [file join $result_dir eco_drc.rpt]
-file delete $violations
-set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
-  -clock $tech(layer,clock_min)-$tech(layer,max,$top)
-detailed_route -output_drc $violations -verbose 1
-
-set drc_count [detailed_route_num_drvs]
 save_database 6_eco.odb
 
 # ----------------------------------------------------------------------------
@@ -110,4 +92,4 @@ save_database 6_eco.odb
 
 load_routed_constraints eco.spef
 report_setup eco_timing.txt
-report_summary eco [list drc_count $drc_count eco_nets $dirty]
+report_summary eco

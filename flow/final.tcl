@@ -10,7 +10,16 @@ load_database 6_eco.odb
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $route(fill_cells)
+# Each threshold flavour has its own implant layer, so the gaps beside a
+# cell take fill of its own flavour.
+set fill_cells {}
+foreach cell $route(fill_cells) {
+  regsub {_(L|R|SL)$} $cell {} base
+  foreach flavour {L R SL} {
+    lappend fill_cells ${base}_$flavour
+  }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
