@@ -76,6 +76,36 @@ this folder.
      - \-
      - about 5,100
      - \-
+   * - lane
+     - ``make lane-route``
+     - 9bf0404
+     - detailed route, 20 passes (run 05)
+     - -30.6
+     - -850
+     - +23.5 / +3.6
+     - \-
+     - 0 (router)
+     - 7,663
+   * - lane
+     - ``make lane-eco``
+     - 564d44a
+     - threshold swaps on the routed lane, not used (run 05)
+     - +6.9
+     - 0
+     - +22.1 / -0.1
+     - \-
+     - 0 (router), 145 LVS opens
+     - 7,663
+   * - lane
+     - ``signoff run signoff/sts_lane.toml``
+     - ccdcfe6
+     - whole sign-off, FAIL with 5 checks open (run 06)
+     - -30.6
+     - -850
+     - +3.6 (FF)
+     - \-
+     - 0 judged
+     - 7,663
    * - top
      - ``make top-place``
      - cdac38a
