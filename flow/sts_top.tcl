@@ -2,8 +2,9 @@
 # sts_top.tcl : top-level settings by flow stage
 # ----------------------------------------------------------------------------
 
-set design(top)   sts_top
-set design(clock) core_clk
+set design(top)         sts_top
+set design(clock)       core_clk
+set design(scan_enable) scan_en
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -26,8 +27,29 @@ set floorplan(halo_y)   0.54
 # Placement
 # ----------------------------------------------------------------------------
 
-set place(density)    0.45
-set place(rank_fill)  0.35
+set place(density)        0.45
+set place(rank_fill)      0.35
+set place(scan_not_last)  {stage_first}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts(root_buffer)   BUFx12_ASAP7_75t_L
+set cts(buffers)       {BUFx12_ASAP7_75t_L}
+set cts(setup_margin)  10
+set cts(hold_margin)   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(adjustment)             0.25
+set route(congestion_iterations)  30
+set route(setup_margin)           5
+set route(hold_margin)            10
+set route(end_iteration)          20
+set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Floorplan queries
@@ -77,4 +99,37 @@ proc feed_bit {port} {
     return 576
   }
   error "sts_top: $port carries no beat bit"
+}
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+
+# Timing views of the lane for each corner of the session
+proc read_lane_views {} {
+  global corners
+  set views {slow SS fast FF}
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_liberty -corner $corner \
+        [file join $::env(LANE_VIEWS) sts_lane_[dict get $views $corner].lib]
+    }
+  } else {
+    read_liberty [file join $::env(LANE_VIEWS) sts_lane_[dict get $views $corners].lib]
+  }
+}
+
+# Clock latency with each lane's own insertion delay added, one corner at a
+# time, appended to a clock report
+proc report_lane_latency {file_name} {
+  global corners result_dir
+  set path [file join $result_dir $file_name]
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+    set channel [open $path a]
+    puts $channel "\ncorner $corner, lane insertion delay included\n"
+    close $channel
+    report_clock_latency -include_internal_latency {*}$scene -digits 1 >> $path
+    report_clock_skew -setup -include_internal_latency {*}$scene -digits 1 >> $path
+  }
 }

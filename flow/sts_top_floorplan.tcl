@@ -4,7 +4,38 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_lef $::env(LANE_LEF)
+# The global router blocks the layer above a block's highest obstruction, so
+# the lane's M6 obstruction took M7 over every lane. The lane is read from a
+# run-time copy of its abstract without that obstruction, and the routing
+# blockages below stand in for it.
+set original [open $::env(LANE_LEF) r]
+set lane_lef [file join $result_dir sts_lane_top.lef]
+set copy     [open $lane_lef w]
+set section  ""
+set dropped  0
+while {[gets $original line] >= 0} {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set section obs
+  } elseif {$section ne "" && [regexp {^\s*END\s*$} $line]} {
+    set section ""
+  } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set section [expr {$layer eq "M6" ? "drop" : "obs"}]
+    if {$section eq "drop"} {
+      incr dropped
+      continue
+    }
+  } elseif {$section eq "drop"} {
+    continue
+  }
+  puts $copy $line
+}
+close $original
+close $copy
+if {$dropped == 0} {
+  error "floorplan: $::env(LANE_LEF) has no M6 obstruction"
+}
+
+read_lef $lane_lef
 read_liberty $::env(LANE_LIB)
 read_verilog [file join $result_dir synth.v]
 link_design $top

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_database 2_1_floorplan.odb
+load_database 2_2_scan.odb
 
 # ----------------------------------------------------------------------------
 # Supply nets

@@ -29,12 +29,39 @@ global_placement -density $place(density) -timing_driven -routability_driven \
 save_database 3_1_global_place.odb
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] sts_top_scan.tcl]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# The regions guide global placement only. They are dropped here, because
+# legalisation keeps every other cell out of them, and it pushed the clock
+# buffers of the ring controller, whose region fills the west channel, up to
+# 67 um away from their registers.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# The scan enable is held by case analysis, and repair leaves constant nets
+# alone. Its fanout tree is built with the case lifted.
+unset_case_analysis [get_ports $design(scan_enable)]
 buffer_ports -inputs -outputs
 repair_design
+read_sdc $::env(SDC_FILE)
+
 repair_timing -setup -repair_tns 100
 
 # Buffers on nets that cross a lane are placed over it and must move to a

@@ -26,7 +26,9 @@ proc make_region {name x_low y_low x_high y_high members} {
 # between columns 2 and 3. Each rank has one region for each east-west
 # channel, at the crossing, so that a bit's path never leaves its channel.
 # Registers follow the beat bit in their name (out_tdata, out_tkeep or
-# skid_beat); the rank's other registers are control and go to C.
+# skid_beat); the rank's other registers are control and go to C. The clock
+# gates stay out of the regions, because a gate whose 64 registers lie in N
+# or S was dragged up to 120 um back to C after the tree was built.
 foreach rank {0 1} {
   foreach name {N C S} {
     set members($rank,$name) {}
@@ -38,6 +40,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    continue
+  }
   if {[regexp {^\w*tkeep\\?\[(\d+)\\?\]} $local -> index]} {
     set name [feed_channel [expr {512 + $index}]]
   } elseif {[regexp {^\w*(tdata|beat)\\?\[(\d+)\\?\]} $local -> word index]} {

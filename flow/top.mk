@@ -7,8 +7,8 @@ TOP_DIR       ?= $(BUILD)/sts_top
 TOP_SETTINGS  ?= flow/sts_top.tcl
 TOP_SDC       ?= constraints/sts_top_func.sdc
 LANE_VIEWS    ?= $(TOP_DIR)/lane
-LANE_SOURCE   ?= $(BUILD)/sts_lane/3_place.odb
-LANE_SPEF     ?=
+LANE_SOURCE   ?= $(BUILD)/sts_lane/final.odb
+LANE_SPEF     ?= $(BUILD)/sts_lane/final.spef
 LANE_VIEW_SDC ?= constraints/sts_lane_func.sdc
 
 LANE_FILES     = $(shell jq -r '.files[]' designs/sts_lane.json)
@@ -20,10 +20,20 @@ LANE_SDC_FILES = $(LANE_VIEW_SDC) $(wildcard constraints/sts_lane*.sdc)
 LANE_LEF       = $(LANE_VIEWS)/sts_lane.lef
 LANE_LIB       = $(LANE_VIEWS)/sts_lane_SS.lib
 
-TOP_ENV = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) RESULT_DIR=$(TOP_DIR) \
-          THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+TOP_CORNERS          ?= slow fast
+TOP_ROUTE_ITERATIONS ?=
+TOP_LANE_GDS          = $(wildcard $(BUILD)/sts_lane/final.gds)
+TOP_VIEWS             = $(LANE_LIB) $(LANE_VIEWS)/sts_lane_FF.lib
 
-.PHONY: lane-views top-synth top-floorplan top-place top-channels
+TOP_ENV = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) RESULT_DIR=$(TOP_DIR) \
+          THREADS=$(THREADS) SDC_FILE=$(TOP_SDC) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) \
+          LANE_VIEWS=$(LANE_VIEWS)
+TOP_TREE_ENV    = $(TOP_ENV) CORNERS="$(TOP_CORNERS)"
+TOP_TREE_INPUTS = flow/load.tcl $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl \
+                  $(TOP_SDC_FILES) /opt/signoff/sdc.tcl $(TOP_VIEWS)
+
+.PHONY: lane-views top-synth top-floorplan top-place top-channels top-cts top-groute \
+        top-route top-final
 
 lane-views:    $(LANE_LEF) $(LANE_VIEWS)/sts_lane_SS.lib $(LANE_VIEWS)/sts_lane_TT.lib \
                $(LANE_VIEWS)/sts_lane_FF.lib
@@ -31,6 +41,10 @@ top-synth:     $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place:     $(TOP_DIR)/3_place.odb $(TOP_DIR)/place.png
 top-channels:  $(TOP_DIR)/channels.txt
+top-cts:       $(TOP_DIR)/4_cts.odb
+top-groute:    $(TOP_DIR)/5_groute.odb
+top-route:     $(TOP_DIR)/6_route.odb
+top-final:     $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # ----------------------------------------------------------------------------
 # Lane views
@@ -39,7 +53,7 @@ top-channels:  $(TOP_DIR)/channels.txt
 # One OpenROAD session a corner, since a session with several corners gives
 # every view the slow corner's clock to output. The SS session also writes
 # the abstract LEF.
-$(LANE_VIEWS)/views.hash: FORCE
+$(LANE_VIEWS)/views.hash: FORCE $(LANE_SOURCE) $(LANE_SPEF)
 	@$(STAMP) $@ "$(THREADS) $(LANE_SPEF)" flow/abstract.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl \
 	  $(LANE_SDC_FILES) $(LANE_SOURCE) $(LANE_SPEF)
 
@@ -76,7 +90,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 	  $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Floorplan and power grid
+# Floorplan, scan replacement and power grid
 # ----------------------------------------------------------------------------
 
 $(TOP_DIR)/2_1_floorplan.hash: FORCE $(TOP_DIR)/synth.v $(LANE_LEF)
@@ -87,9 +101,17 @@ $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.hash
 	$(TOP_ENV) $(OPENROAD) flow/sts_top_floorplan.tcl > $(TOP_DIR)/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/2_1_floorplan.log; exit 1; }
 
-$(TOP_DIR)/2_3_pdn.hash: FORCE $(TOP_DIR)/2_1_floorplan.odb
-	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/sts_top_pdn.tcl $(TOP_SETTINGS) \
+$(TOP_DIR)/2_2_scan.hash: FORCE $(TOP_DIR)/2_1_floorplan.odb
+	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/scan_replace.tcl $(TOP_SETTINGS) \
 	  $(TECH_DIR)/tech.tcl $(TOP_DIR)/2_1_floorplan.odb
+
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_2_scan.hash
+	$(TOP_ENV) $(OPENROAD) flow/scan_replace.tcl > $(TOP_DIR)/2_2_scan.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/2_2_scan.log; exit 1; }
+
+$(TOP_DIR)/2_3_pdn.hash: FORCE $(TOP_DIR)/2_2_scan.odb
+	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/sts_top_pdn.tcl $(TOP_SETTINGS) \
+	  $(TECH_DIR)/tech.tcl $(TOP_DIR)/2_2_scan.odb
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_3_pdn.hash
 	$(TOP_ENV) $(OPENROAD) flow/sts_top_pdn.tcl > $(TOP_DIR)/2_3_pdn.log 2>&1 \
@@ -101,8 +123,8 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_3_pdn.hash
 
 $(TOP_DIR)/3_place.hash: FORCE $(TOP_DIR)/2_floorplan.odb
 	@$(STAMP) $@ "$(THREADS)" flow/load.tcl flow/sts_top_place.tcl flow/sts_top_regions.tcl \
-	  flow/image.tcl $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TOP_SDC_FILES) \
-	  $(LANE_LIB) $(TOP_DIR)/2_floorplan.odb
+	  flow/sts_top_scan.tcl flow/image.tcl $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl \
+	  $(TOP_SDC_FILES) $(LANE_LIB) $(TOP_DIR)/2_floorplan.odb
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(TOP_ENV) $(OPENROAD) flow/sts_top_place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
@@ -115,6 +137,61 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/3_place.odb flow/image.py
 # Channel use at global route
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/channels.txt: $(TOP_DIR)/3_place.odb flow/sts_top_channels.tcl
+$(TOP_DIR)/channels.txt: $(TOP_DIR)/3_place.odb flow/sts_top_channels.tcl flow/sts_top_channel_use.tcl
 	$(TOP_ENV) $(OPENROAD) flow/sts_top_channels.tcl > $(TOP_DIR)/4_channels.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/4_channels.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock trees, timing at both corners from here on
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/4_cts.hash: FORCE $(TOP_DIR)/3_place.odb
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_cts.tcl $(TOP_TREE_INPUTS) \
+	  $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
+	$(TOP_TREE_ENV) $(OPENROAD) flow/sts_top_cts.tcl > $(TOP_DIR)/4_cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/4_cts.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/5_groute.hash: FORCE $(TOP_DIR)/4_cts.odb
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_groute.tcl flow/sts_top_channel_use.tcl \
+	  $(TOP_TREE_INPUTS) $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/5_groute.odb: $(TOP_DIR)/5_groute.hash
+	$(TOP_TREE_ENV) $(OPENROAD) flow/sts_top_groute.tcl > $(TOP_DIR)/5_groute.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/5_groute.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/6_route.hash: FORCE $(TOP_DIR)/5_groute.odb
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_ROUTE_ITERATIONS)" flow/sts_top_droute.tcl \
+	  $(TOP_TREE_INPUTS) $(TOP_DIR)/5_groute.odb
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash
+	$(TOP_TREE_ENV) ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) $(OPENROAD) flow/sts_top_droute.tcl \
+	  > $(TOP_DIR)/6_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/6_route.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+
+# The lane's layout joins the stream once the lane has one.
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_route.odb
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_LANE_GDS)" flow/sts_top_final.tcl flow/image.tcl \
+	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_route.odb
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash
+	$(TOP_TREE_ENV) LANE_GDS="$(TOP_LANE_GDS)" $(OPENROAD) flow/sts_top_final.tcl \
+	  > $(TOP_DIR)/final.log 2>&1 || { tail -20 $(TOP_DIR)/final.log; exit 1; }
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.gds flow/image.py
+	klayout -zz -r flow/image.py -rd boxes=$(TOP_DIR)/final.boxes -rd png=$@

@@ -25,6 +25,13 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
       }
     }
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  if {$net eq "VDD"} {
+    puts "\[power\]"
+  }
+  puts "sources.$net = \["
+  for {set index 0} {$index < [llength $points]} {incr index 4} {
+    puts "  [join [lrange $points $index [expr {$index + 3}]] {, }],"
+  }
+  puts "\]"
   puts stderr "$net: [llength $points] points on $straps M9 straps"
 }
