@@ -87,7 +87,9 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Stream bits split 141, 201 and 237 over N, C and S, about 306 tracks
        each.
-     - top global route, overflow by channel (runs record)
+     - top global route, overflow by channel (runs record 07): N and C
+       within their tracks on M2 and M4, S over by about 5% at the first
+       stream rank, so R8 stays open
    * - R9
      - The lane's cell estimate was low, about 30,000 cells against 26,000.
      - medium

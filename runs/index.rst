@@ -136,3 +136,33 @@ this folder.
      - \-
      - \-
      - 3,476
+   * - top
+     - ``make top-cts``
+     - 58065be
+     - clock tree (run 07)
+     - -19.1
+     - -106
+     - +11.2 / +9.9
+     - \-
+     - \-
+     - not read
+   * - top
+     - ``make top-groute``
+     - 58065be
+     - global route, no repair (run 07)
+     - -184.8
+     - -11,787
+     - -46.3 / -37.2
+     - 1,636
+     - \-
+     - not read
+   * - top
+     - ``make top-route``, two router iterations
+     - 58065be
+     - detailed route and GDS (run 07)
+     - -145.4
+     - -5,410
+     - -33.9 / -51.9
+     - \-
+     - 2,805 (router)
+     - 4,356
