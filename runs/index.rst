@@ -166,3 +166,13 @@ this folder.
      - \-
      - 2,805 (router)
      - 4,356
+   * - top
+     - ``signoff run signoff/sts_top.toml``
+     - 01d1294
+     - whole sign-off, 12 checks open (run 09)
+     - -145.5
+     - \-
+     - -33.9 / -51.9
+     - \-
+     - not judged yet
+     - \-
