@@ -30,6 +30,10 @@ its commit and in `runs/`.
 The table gives each target of the specification against the latest
 measurement, with the run that produced it (the make target or command, and
 the commit whose files it ran on). Slow corner is SS at 0.63 V and 100 C.
+Timing on paths through an SRAM rests on the memories' typical-only views,
+and every top figure rests on the lane's abstract and timing views (the top's
+power and IR drop count the lanes only by those views), so those figures are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
