@@ -61,6 +61,31 @@ proc driving_port {net} {
   error "scan: net $start is too deep"
 }
 
+# Instance pin that drives a net, through buffers and inverters
+proc driving_pin {net} {
+  set start [$net getName]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: net $start has no instance driver"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs $pin
+      }
+    }
+    if {[regexp {^(BUF|INV|HB)} $master] && [llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  error "scan: net $start is too deep"
+}
+
 # ----------------------------------------------------------------------------
 # Flops by domain
 # ----------------------------------------------------------------------------
@@ -132,31 +157,24 @@ foreach {clock chains} $domain_chains {
 # Connections
 # ----------------------------------------------------------------------------
 
-    # Chains 0 to 3 already run from scan_in through every lane to scan_out.
-    # The top's flops go between scan_in and u_lane0, behind any buffers
-    # that placement put on that net.
+    # Chains 0 to 3 already run from scan_in through every lane to scan_out,
+    # as the RTL connects them. The top's flops go after the last lane,
+    # between u_lane7 and the scan_out port, behind any buffers that
+    # placement put on that net, so that every lane pin keeps the RTL's
+    # connection and only the scan_out ports, which the sign-off
+    # configuration lists as inserted, change their drivers.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out eq "NULL"} {
+      error "scan: no port scan_out\[$chain\]"
+    }
     if {$chain < 4} {
-      set lane_input [[$block findInst u_lane0] findITerm "scan_in\[$chain\]"]
-      set previous   [$lane_input getNet]
-      if {$previous eq "NULL" || [driving_port $previous] ne "scan_in\[$chain\]"} {
-        error "scan: scan_in\[$chain\] does not reach u_lane0"
+      set previous [$scan_out getNet]
+      if {$previous eq "NULL" || [driving_pin $previous] ne "u_lane7/scan_out\[$chain\]"} {
+        error "scan: scan_out\[$chain\] is not driven by u_lane7"
       }
-      $lane_input disconnect
+      $scan_out disconnect
     } else {
       set previous [port_net "scan_in\[$chain\]"]
-    }
-
-    foreach inst $order {
-      set iterm [$inst findITerm SI]
-      $iterm disconnect
-      $iterm connect $previous
-      set previous [output_net $inst]
-    }
-
-    if {$chain < 4} {
-      $lane_input connect $previous
-    } else {
-      set scan_out [$block findBTerm "scan_out\[$chain\]"]
       set tied     [$scan_out getNet]
       $scan_out disconnect
       if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
@@ -173,8 +191,15 @@ foreach {clock chains} $domain_chains {
           odb::dbNet_destroy $tied
         }
       }
-      $scan_out connect $previous
     }
+
+    foreach inst $order {
+      set iterm [$inst findITerm SI]
+      $iterm disconnect
+      $iterm connect $previous
+      set previous [output_net $inst]
+    }
+    $scan_out connect $previous
 
     puts $report [format "%-6s %-9s %6d  %-44s %s" $chain $clock [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]
