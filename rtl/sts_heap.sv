@@ -616,8 +616,22 @@ module sts_heap #(
     end
   end
 
+`ifdef SYNTHESIS
+  localparam bit reset_seen = 1'b1;
+`else
+  // The checks wait for a first reset, because at the top a lane runs from
+  // its start state for a few cycles before the reset synchronizers reach it.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(issue_valid && !ready));
       assert (!(issue_valid && issue_seen && issue_odd));
       assert (!(issue_valid && issue_op[1] && issue_level >= 3'(LEVELS)));

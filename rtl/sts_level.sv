@@ -107,6 +107,20 @@ module sts_level #(
   // Flop levels are emptied through this write path while the memories clear
   assign clear_now = !MEMORY & clearing;
 
+`ifdef SYNTHESIS
+  localparam bit reset_seen = 1'b1;
+`else
+  // The checks wait for a first reset, because at the top a lane runs from
+  // its start state for a few cycles before the reset synchronizers reach it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------------------
   // Node p
   // ---------------------------------------------------------------------------
@@ -412,7 +426,7 @@ module sts_level #(
 
     // Reads and writes fall on opposite parities
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(read_request && (|pending_new)));
       end
     end
@@ -434,7 +448,7 @@ module sts_level #(
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n && stage_valid) begin
+    if (rst_n && reset_seen && stage_valid) begin
       assert (!(is_insert && p_vacancy == '0));
       assert (!(hole && p_empty));
     end
