@@ -21,7 +21,11 @@ LANE_LEF       = $(LANE_VIEWS)/sts_lane.lef
 LANE_LIB       = $(LANE_VIEWS)/sts_lane_SS.lib
 
 TOP_CORNERS          ?= slow fast
-TOP_ROUTE_ITERATIONS ?=
+# The detailed route stops after its second iteration (0 and 1) by default:
+# with channel S over capacity at the first stream rank (finding R8) the
+# router does not converge, and each iteration takes 40 to 50 minutes on
+# 4 threads (run 07). Leave it empty for the settings' bound of 20.
+TOP_ROUTE_ITERATIONS ?= 1
 TOP_LANE_GDS          = $(wildcard $(BUILD)/sts_lane/final.gds)
 TOP_VIEWS             = $(LANE_LIB) $(LANE_VIEWS)/sts_lane_FF.lib
 

@@ -2,29 +2,39 @@
 # signoff.mk : rebuild both levels to GDS and sign them off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_LOG ?= $(BUILD)/signoff/make_signoff.txt
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_LOG ?= $(SIGNOFF_DIR)/make_signoff.txt
 OWN_CHECKS  ?= lane-scan-shift lane-reset-xcheck top-scan-shift top-reset-xcheck flat-timing
 
-.PHONY: signoff signoff-build
+.PHONY: signoff signoff-build signoff-lane signoff-top
 
 signoff-build: lane-final lane-views top-final
 
-# The lane's run must come first and stay in its default folder, because the
-# top's levels check reads its verdict there. Every step runs even after a
-# failure, so that one run lists every miss. The target fails at the end
-# unless both levels give SIGNOFF PASS and every own check passes.
-signoff: signoff-build
-	@mkdir -p $(dir $(SIGNOFF_LOG))
+# Each level's run stays in its default folder, and the lane's comes first,
+# because the top's levels check reads the lane's verdict there. The lane's
+# run needs only the lane, so under make -j2 it runs while the top is built.
+# A failed run does not stop the target: its last line is kept in a verdict
+# file, and the target fails at the end unless both levels give SIGNOFF PASS
+# and every own check passes.
+signoff-lane: lane-final
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run signoff/sts_lane.toml -j $(THREADS) > $(SIGNOFF_DIR)/sts_lane.log 2>&1
+	@tail -1 $(SIGNOFF_DIR)/sts_lane.log > $(SIGNOFF_DIR)/sts_lane.verdict
+
+signoff-top: signoff-lane top-final
+	@mkdir -p $(SIGNOFF_DIR)
+	-signoff run signoff/sts_top.toml -j $(THREADS) > $(SIGNOFF_DIR)/sts_top.log 2>&1
+	@tail -1 $(SIGNOFF_DIR)/sts_top.log > $(SIGNOFF_DIR)/sts_top.verdict
+
+signoff: signoff-top
 	@: > $(SIGNOFF_LOG)
 	@status=0; \
 	for level in sts_lane sts_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/signoff/$$level.log 2>&1; \
-	  code=$$?; \
-	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log) (exit $$code)" | tee -a $(SIGNOFF_LOG); \
-	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "SIGNOFF PASS" || status=1; \
+	  echo "$$level: $$(cat $(SIGNOFF_DIR)/$$level.verdict)" | tee -a $(SIGNOFF_LOG); \
+	  grep -q "SIGNOFF PASS" $(SIGNOFF_DIR)/$$level.verdict || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
 	  code=$$?; \
 	  echo "$$check: $$([ $$code -eq 0 ] && echo PASS || echo FAIL) (exit $$code)" | tee -a $(SIGNOFF_LOG); \
 	  [ $$code -eq 0 ] || status=1; \

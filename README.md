@@ -108,11 +108,13 @@ the project's setup and floorplan checks and their fault inputs, and
 
 The whole rebuild and sign-off of both levels is:
 
-    make signoff THREADS=8
+    make -j2 signoff THREADS=8
 
 It builds the lane to GDS, its abstract and timing views (one OpenROAD
-session a corner), the top to GDS, runs `signoff run` whole on the lane and
-then the top, and then the project's own checks. It fails unless both
+session a corner), the top to GDS, runs `signoff run` whole on the lane
+(beside the top's build, under `-j2`) and then on the top, and then the
+project's own checks. The verdicts and own-check results are collected in
+`build/signoff/make_signoff.txt`. It fails unless both
 levels give SIGNOFF PASS and every own check passes. Keep `THREADS` the same
 for every call: it is part of each stage's stamp, so another count reruns
 the flow from the floorplan.
