@@ -165,3 +165,67 @@ own-check-faults:
 	  --tag no_reset > $(FAULT_DIR)/reset_top.log 2>&1; test $$? -ne 0
 	grep -q "^FAIL rel_valid is x " $(FAULT_DIR)/reset_top.log
 	@echo "every own check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# RC correlation and stage margins of both levels
+# ----------------------------------------------------------------------------
+
+CORR_DIR       ?= $(OWN_DIR)/correlation
+CORR_FAULT_DIR ?= $(CORR_DIR)/faults
+CORR_THREADS   ?= 2
+CORR_LANE_DB   ?= $(LANE_DIR)/final.odb
+CORR_TOP_DB    ?= $(TOP_DIR)/final.odb
+CORR_RC         = TECH_DIR=$(TECH_DIR) openroad -no_splash -exit -threads $(CORR_THREADS) scripts/rc_correlation.tcl
+
+.PHONY: lane-rc-correlation top-rc-correlation lane-stage-margins top-stage-margins correlation-check-faults
+
+# $(1) level, $(2) routed database. A run without a verdict fails.
+rc_correlation = mkdir -p $(CORR_DIR); \
+  log=$(CORR_DIR)/$(1)_rc.log; \
+  DATABASE=$(2) REPORT=$(CORR_DIR)/$(1)_rc.rpt $(CORR_RC) > $$log 2>&1; status=$$?; \
+  sed -n '/^RC correlation of/,$$p; /^RC CORRELATION FAIL: /p' $$log; \
+  grep -q "^RC CORRELATION PASS" $$log && exit $$status; \
+  grep -q "^RC CORRELATION FAIL" $$log || echo "RC CORRELATION FAIL ($(1)): no verdict, see $$log"; \
+  exit 1
+
+lane-rc-correlation: $(CORR_LANE_DB)
+	@$(call rc_correlation,sts_lane,$(CORR_LANE_DB))
+
+top-rc-correlation: $(CORR_TOP_DB)
+	@$(call rc_correlation,sts_top,$(CORR_TOP_DB))
+
+lane-stage-margins: $(LANE_DIR)/final.odb flow/margins.tcl
+	python3 scripts/stage_margins.py $(LANE_DIR) --report $(CORR_DIR)/sts_lane_margins.rpt
+
+top-stage-margins: $(TOP_DIR)/final.odb flow/margins.tcl
+	python3 scripts/stage_margins.py $(TOP_DIR) --report $(CORR_DIR)/sts_top_margins.rpt
+
+# Each check must fail on its bad input with the expected message. The routed
+# lane is only read, so it is no prerequisite here.
+correlation-check-faults: tests/cases/rc_fault.tcl tests/cases/margins_fault.tcl \
+                          $(wildcard tests/cases/stage_margins_fault/*_summary.txt)
+	mkdir -p $(CORR_FAULT_DIR)
+	RC_FILE=tests/cases/rc_fault.tcl DATABASE=$(CORR_LANE_DB) REPORT=$(CORR_FAULT_DIR)/rc_fault.rpt \
+	  $(CORR_RC) > $(CORR_FAULT_DIR)/rc_fault.log 2>&1; test $$? -ne 0
+	grep -q "^RC CORRELATION FAIL (sts_lane): .*M4 C +" $(CORR_FAULT_DIR)/rc_fault.log
+	TOP_LAYER=M7 DATABASE=$(CORR_LANE_DB) REPORT=$(CORR_FAULT_DIR)/rc_layer.rpt \
+	  $(CORR_RC) > $(CORR_FAULT_DIR)/rc_layer.log 2>&1; test $$? -ne 0
+	grep -q "^RC CORRELATION FAIL (sts_lane): .*M7 has 0 nets, fewer than 30 to judge" $(CORR_FAULT_DIR)/rc_layer.log
+	DATABASE=$(CORR_FAULT_DIR)/missing.odb REPORT=$(CORR_FAULT_DIR)/rc_missing.rpt \
+	  $(CORR_RC) > $(CORR_FAULT_DIR)/rc_missing.log 2>&1; test $$? -ne 0
+	grep -q "^RC CORRELATION FAIL: missing input '.*missing.odb'" $(CORR_FAULT_DIR)/rc_missing.log
+	python3 scripts/stage_margins.py tests/cases/stage_margins_fault \
+	  > $(CORR_FAULT_DIR)/margins_gap.log 2>&1; test $$? -ne 0
+	grep -q "^STAGE MARGINS FAIL .*groute lies 34.0 ps from the final WNS, outside its 15 ps" $(CORR_FAULT_DIR)/margins_gap.log
+	grep -q "^STAGE MARGINS FAIL .*cts_summary.txt:3: unparsed line" $(CORR_FAULT_DIR)/margins_gap.log
+	python3 scripts/stage_margins.py tests/cases/stage_margins_fault --margins tests/cases/margins_fault.tcl \
+	  > $(CORR_FAULT_DIR)/margins_file.log 2>&1; test $$? -ne 0
+	grep -q "^STAGE MARGINS FAIL .*margins_fault.tcl:6: unparsed line .*sets no margin(groute)" $(CORR_FAULT_DIR)/margins_file.log
+	python3 scripts/stage_margins.py $(CORR_FAULT_DIR)/missing > $(CORR_FAULT_DIR)/margins_missing.log 2>&1; test $$? -ne 0
+	grep -q "^STAGE MARGINS FAIL .*missing summary '.*missing/place_summary.txt'" $(CORR_FAULT_DIR)/margins_missing.log
+	rm -rf $(CORR_FAULT_DIR)/later_run
+	cp -r tests/cases/stage_margins_fault $(CORR_FAULT_DIR)/later_run
+	touch -d "10 minutes ago" $(CORR_FAULT_DIR)/later_run/final_summary.txt
+	python3 scripts/stage_margins.py $(CORR_FAULT_DIR)/later_run > $(CORR_FAULT_DIR)/margins_later.log 2>&1; test $$? -ne 0
+	grep -q "^STAGE MARGINS FAIL .*place_summary.txt was written 10 min after final_summary.txt" $(CORR_FAULT_DIR)/margins_later.log
+	@echo "every correlation and margin check failed on its bad input"

@@ -4,7 +4,8 @@
 
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_LOG ?= $(SIGNOFF_DIR)/make_signoff.txt
-OWN_CHECKS  ?= lane-scan-shift lane-reset-xcheck top-scan-shift top-reset-xcheck flat-timing
+OWN_CHECKS  ?= lane-scan-shift lane-reset-xcheck top-scan-shift top-reset-xcheck flat-timing \
+               lane-rc-correlation top-rc-correlation lane-stage-margins top-stage-margins
 
 .PHONY: signoff signoff-build signoff-lane signoff-top
 
