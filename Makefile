@@ -137,11 +137,10 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.hash
 	$$($(1)_TREE_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/6_eco.log; exit 1; }
 
-# Fill and final views. The ECO stage stays out of this chain: its threshold
-# swaps left 145 nets open in the layout (runs record 05).
-$$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/6_route.odb
+# Fill and final views, from the ECO stage's database
+$$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/6_eco.odb
 	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/final.tcl flow/image.tcl $$($(1)_TREE_INPUTS) \
-	  $$($(1)_DIR)/6_route.odb
+	  $$($(1)_DIR)/6_eco.odb
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.hash
 	$$($(1)_TREE_ENV) $(OPENROAD) flow/final.tcl > $$($(1)_DIR)/final.log 2>&1 \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : post-route timing repair on extracted parasitics
+# eco.tcl : post-route repair by threshold swaps on extracted parasitics
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -24,64 +24,220 @@ report_summary eco_before
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Net snapshot
+# Wire snapshot
 # ----------------------------------------------------------------------------
 
-# Cells are compared by place and footprint, so a threshold swap leaves a
-# net unchanged.
-proc net_signatures {} {
-  set signatures [dict create]
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set count 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    incr count
+  }
+  return $count
+}
+
+proc routed_nets {} {
+  set shapes [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+      dict set shapes [$net getName] [wire_shapes $net]
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        $footprint [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list [$bterm getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
   }
-  return $signatures
+  return $shapes
 }
 
-set before [net_signatures]
+set wires_before [routed_nets]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Helpers
 # ----------------------------------------------------------------------------
 
-# The router's callbacks follow every swapped cell, so the nets are routed
-# globally first (without it the resizer stops with signal 11). Setup is
-# repaired by threshold swaps alone: the three flavours share one layout,
-# so no wire changes. Sizing and hold buffers moved their neighbours, and
-# the routes again then stopped with DRT-1231 on untouched pins in each of
-# several rounds, every round starting the router from its first pass.
-set_global_routing_layer_adjustment $tech(layer,min)-$tech(layer,max,$top) $route(adjustment)
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M5 0.15
-global_route -congestion_iterations $route(congestion_iterations)
-estimate_parasitics -placement
-read_route_parasitics
+proc flavour_twin {cell flavour} {
+  set name [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$flavour twin] || $twin eq $name} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+
+proc swap_cell {cell master} {
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+# Worst hold slack through the cell, over both corners
+proc hold_slack {cell} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set value [get_property $pin slack_min]
+    if {$value ne "" && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+# The swaps below are made with scan_en free, so the hold checks of the
+# chains' scan inputs, which shift mode times, guard every change too.
 unset_case_analysis [get_ports $design(scan_enable)]
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 -sequence vt_swap
-read_sdc $::env(SDC_FILE)
 
-# Any net that changed would need its wires again
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
+# ----------------------------------------------------------------------------
+# Setup repair by threshold swaps
+# ----------------------------------------------------------------------------
+
+# Each step moves the slowest cell on the worst path left under the margin
+# to SLVT, and undoes the swap if that endpoint gains nothing or the cell
+# keeps less hold slack than the margin.
+#
+# The flavours share one layout, so no wire changes. The global router stays
+# unloaded because its callbacks strip the wires of every net on a swapped
+# cell. XOR, XNOR and half adders are skipped, as replace_cell stops on them
+# with two corners loaded.
+set swapped [dict create]
+set tried   [dict create]
+for {set step 0} {$step < 500} {incr step} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $route(setup_margin) -sort_by_slack]
+  set chosen ""
+  foreach path_end $ends {
+    set slowest 0.0
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin     [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell  [get_cells -of_objects $pin]
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $slowest && ![dict exists $tried [get_full_name $cell]]
+            && ![regexp {^(XOR|XNOR|HA)} [get_property $cell ref_name]]
+            && [flavour_twin $cell SL] ne ""} {
+          set slowest $delay
+          set chosen  $cell
+        }
+      }
+      set previous $arrival
+    }
+    if {$chosen ne ""} {
+      set endpoint [get_property $path_end endpoint]
+      set slack    [get_property $path_end slack]
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+
+  set name     [get_full_name $chosen]
+  set original [get_property $chosen ref_name]
+  dict set tried $name 1
+  replace_cell $chosen [flavour_twin $chosen SL]
+  if {[get_property $endpoint slack_max] <= $slack || [hold_slack $chosen] < $route(hold_margin)} {
+    swap_cell $chosen $original
+  } else {
+    dict set swapped $name [list $chosen $original]
   }
 }
-if {$changed > 0} {
-  error "eco: the repair changed $changed nets"
+set setup_swaps [dict size $swapped]
+
+# ----------------------------------------------------------------------------
+# Slew repair
+# ----------------------------------------------------------------------------
+
+# {pin {limit slew}} for each pin over its slew limit
+proc slew_violations {} {
+  global result_dir
+  set path [file join $result_dir eco_slew.txt]
+  report_check_types -max_slew -violators -digits 2 > $path
+  set channel [open $path r]
+  set lines [split [read $channel] \n]
+  close $channel
+  set found [dict create]
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin limit slew]} {
+      dict set found $pin [list $limit $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unread line in the slew report: $line"
+    }
+  }
+  return $found
 }
+
+proc driver_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "eco: no pin $pin_name"
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
+  return [get_cells -of_objects $pin]
+}
+
+# Worst ratio of slew to limit over the pins of the nets on the cell's outputs
+proc output_slew_ratio {cell limit} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew / $limit > $worst} {
+        set worst [expr {$slew / $limit}]
+      }
+    }
+  }
+  return $worst
+}
+
+set drivers [dict create]
+dict for {pin figures} [slew_violations] {
+  set driver [driver_of $pin]
+  set name   [get_full_name $driver]
+  set limit  [lindex $figures 0]
+  if {![dict exists $drivers $name] || $limit < [lindex [dict get $drivers $name] 1]} {
+    dict set drivers $name [list $driver $limit]
+  }
+}
+
+# A driver moves to SLVT when that lowers the slew on its nets and keeps the
+# hold margin. A larger size would need new wires, and the detailed router
+# run on this routed block stops with DRT-1231 on pins it never touched, so
+# a miss that the swap leaves stays in the electrical report.
+dict for {name entry} $drivers {
+  lassign $entry driver limit
+  set twin [flavour_twin $driver SL]
+  if {$twin eq ""} {
+    continue
+  }
+  set original [get_property $driver ref_name]
+  set ratio    [output_slew_ratio $driver $limit]
+  replace_cell $driver $twin
+  if {[output_slew_ratio $driver $limit] < $ratio && [hold_slack $driver] >= $route(hold_margin)} {
+    dict set swapped $name [list $driver $original]
+  } else {
+    swap_cell $driver $original
+  }
+}
+puts "eco: $setup_swaps swaps for setup, [expr {[dict size $swapped] - $setup_swaps}] for slew"
+
+# ----------------------------------------------------------------------------
+# Wire check
+# ----------------------------------------------------------------------------
+
+# Every routed net keeps exactly the wires it had
+set changed {}
+dict for {name shapes} [routed_nets] {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] != $shapes} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] > 0} {
+  error "eco: wires changed on [llength $changed] nets: [lrange $changed 0 9]"
+}
+
+set_case_analysis 0 [get_ports $design(scan_enable)]
 global_connect
 
 save_database 6_eco.odb
@@ -90,6 +246,15 @@ save_database 6_eco.odb
 # Reports
 # ----------------------------------------------------------------------------
 
+set channel [open [file join $result_dir eco_changes.txt] w]
+dict for {name entry} $swapped {
+  lassign $entry cell original
+  puts $channel [format "%-64s %-24s %s" $name $original [get_property $cell ref_name]]
+}
+close $channel
+
 load_routed_constraints eco.spef
 report_setup eco_timing.txt
-report_summary eco
+report_summary eco [list threshold_swaps [dict size $swapped]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file join $result_dir eco_electrical.txt]

@@ -124,7 +124,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
-| `make lane-eco` | threshold swaps on the routed lane (not in the chain, see Open work) |
+| `make lane-eco` | threshold swaps on the routed lane, without new wires; `lane-final` starts from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top stages in `build/sts_top/` |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of every chain of a level, on its final netlist |
