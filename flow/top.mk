@@ -26,7 +26,7 @@ TOP_CORNERS          ?= slow fast
 # router does not converge, and each iteration takes 40 to 50 minutes on
 # 4 threads (run 07). Leave it empty for the settings' bound of 20.
 TOP_ROUTE_ITERATIONS ?= 1
-TOP_LANE_GDS          = $(wildcard $(BUILD)/sts_lane/final.gds)
+TOP_LANE_GDS          = $(BUILD)/sts_lane/final.gds
 TOP_VIEWS             = $(LANE_LIB) $(LANE_VIEWS)/sts_lane_FF.lib
 
 TOP_ENV = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$(TOP_SETTINGS) RESULT_DIR=$(TOP_DIR) \
@@ -149,7 +149,7 @@ $(TOP_DIR)/channels.txt: $(TOP_DIR)/3_place.odb flow/sts_top_channels.tcl flow/s
 # Clock trees, timing at both corners from here on
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/4_cts.hash: FORCE $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/4_cts.hash: FORCE $(TOP_DIR)/3_place.odb $(TOP_VIEWS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_cts.tcl $(TOP_TREE_INPUTS) \
 	  $(TOP_DIR)/3_place.odb
 
@@ -161,7 +161,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 # Global routing
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/5_groute.hash: FORCE $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/5_groute.hash: FORCE $(TOP_DIR)/4_cts.odb $(TOP_VIEWS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_groute.tcl flow/sts_top_channel_use.tcl \
 	  $(TOP_TREE_INPUTS) $(TOP_DIR)/4_cts.odb
 
@@ -173,7 +173,7 @@ $(TOP_DIR)/5_groute.odb: $(TOP_DIR)/5_groute.hash
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/6_route.hash: FORCE $(TOP_DIR)/5_groute.odb
+$(TOP_DIR)/6_route.hash: FORCE $(TOP_DIR)/5_groute.odb $(TOP_VIEWS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_ROUTE_ITERATIONS)" flow/sts_top_droute.tcl \
 	  $(TOP_TREE_INPUTS) $(TOP_DIR)/5_groute.odb
 
@@ -186,8 +186,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.hash
 # Fill and final views
 # ----------------------------------------------------------------------------
 
-# The lane's layout joins the stream once the lane has one.
-$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_route.odb
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_route.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_LANE_GDS)" flow/sts_top_final.tcl flow/image.tcl \
 	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_route.odb
 

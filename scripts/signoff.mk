@@ -22,7 +22,7 @@ signoff-lane: lane-final
 	-signoff run signoff/sts_lane.toml -j $(THREADS) > $(SIGNOFF_DIR)/sts_lane.log 2>&1
 	@tail -1 $(SIGNOFF_DIR)/sts_lane.log > $(SIGNOFF_DIR)/sts_lane.verdict
 
-signoff-top: signoff-lane top-final
+signoff-top: signoff-lane lane-views top-final
 	@mkdir -p $(SIGNOFF_DIR)
 	-signoff run signoff/sts_top.toml -j $(THREADS) > $(SIGNOFF_DIR)/sts_top.log 2>&1
 	@tail -1 $(SIGNOFF_DIR)/sts_top.log > $(SIGNOFF_DIR)/sts_top.verdict
