@@ -616,19 +616,16 @@ module sts_heap #(
     end
   end
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
   // The checks wait for a first reset, because at the top a lane runs from
   // its start state for a few cycles before the reset synchronizers reach it.
-  bit reset_seen = 1'b0;
+  // Synthesis removes the flag with the checks.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

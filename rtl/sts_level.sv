@@ -107,19 +107,16 @@ module sts_level #(
   // Flop levels are emptied through this write path while the memories clear
   assign clear_now = !MEMORY & clearing;
 
-`ifdef SYNTHESIS
-  localparam bit reset_seen = 1'b1;
-`else
   // The checks wait for a first reset, because at the top a lane runs from
   // its start state for a few cycles before the reset synchronizers reach it.
-  bit reset_seen = 1'b0;
+  // Synthesis removes the flag with the checks.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   // ---------------------------------------------------------------------------
   // Node p
