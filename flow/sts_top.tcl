@@ -35,10 +35,15 @@ set place(scan_not_last)  {stage_first}
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The margins stand for the change from the placement estimate to the
+# global route. On the global route one critical endpoint in ten lost more
+# than 50 ps of setup, and the stream inputs lost up to 40 ps of hold.
 set cts(root_buffer)   BUFx12_ASAP7_75t_L
 set cts(buffers)       {BUFx12_ASAP7_75t_L}
-set cts(setup_margin)  10
-set cts(hold_margin)   10
+set cts(setup_margin)  40
+set cts(hold_margin)   20
+set cts(slew_margin)   20
+set cts(cap_margin)    20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -47,9 +52,99 @@ set cts(hold_margin)   10
 set route(adjustment)             0.25
 set route(congestion_iterations)  30
 set route(setup_margin)           5
+set route(setup_passes)           10
 set route(hold_margin)            10
 set route(end_iteration)          20
 set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route(lane_margin)            2.0
+
+# Over a lane the top routes on M7 alone, so a net between two cells beside
+# the same lane row, but in different north-south channels, must leave
+# through an east-west channel and come back. The placement estimate takes
+# the straight line and misses up to twice the lane depth. Buffers and
+# inverters on such nets are moved to the edge of the nearest east-west
+# channel and legalised, until none is left. Other cells stay, because the
+# stream ranks fill the north-south channels beside the lanes on purpose,
+# and moving them crowded the crossings past what the router could resolve.
+# A pin within route(lane_margin) of a row's edge counts as in the channel.
+proc move_to_channels {} {
+  set block     [ord::get_db_block]
+  set margin    [ord::microns_to_dbu $::route(lane_margin)]
+  set repeaters {}
+  set rows      {}
+  foreach lane {4 0} {
+    lassign [lane_box $lane] x_low y_low x_high y_high
+    lappend rows [list $y_low $y_high]
+  }
+  set edges {}
+  foreach lane {0 1 2 3} {
+    lappend edges [lindex [lane_box $lane] 2]
+  }
+
+  set total 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set beside {}
+      foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        set name [$master getName]
+        if {![dict exists $repeaters $name]} {
+          set cell [lindex [get_lib_cells -quiet */$name] 0]
+          dict set repeaters $name [expr {$cell ne ""
+            && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+        }
+        set movable [expr {[dict get $repeaters $name] && ![$inst isFixed]}]
+        lassign [$iterm getAvgXY] found x y
+        foreach row $rows {
+          lassign $row low high
+          if {$y > $low + $margin && $y < $high - $margin} {
+            set gap 0
+            foreach edge $edges {
+              if {$x > $edge} {
+                incr gap
+              }
+            }
+            lappend beside [list $row $gap $inst $movable]
+          }
+        }
+      }
+      foreach first $beside {
+        foreach second $beside {
+          if {[lindex $first 3] && [lindex $first 0] eq [lindex $second 0]
+              && [lindex $first 1] != [lindex $second 1]} {
+            dict set moves [lindex $first 2] [lindex $first 0]
+          }
+        }
+      }
+    }
+    if {[dict size $moves] == 0} {
+      break
+    }
+
+    dict for {inst row} $moves {
+      lassign $row low high
+      lassign [$inst getLocation] x y
+      if {$y - $low < $high - $y} {
+        set y [expr {$low - [[$inst getMaster] getHeight]}]
+      } else {
+        set y $high
+      }
+      $inst setLocation $x $y
+    }
+    incr total [dict size $moves]
+    detailed_placement -max_displacement {500 100}
+  }
+  puts "moved $total repeaters beside the lanes to east-west channels"
+  return $total
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan queries

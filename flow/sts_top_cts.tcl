@@ -22,6 +22,7 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 # arrivals. Legalising after repair moved tree cells up to 120 um and left
 # hold misses of 150 ps.
 detailed_placement -max_displacement {500 100}
+move_to_channels
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -33,12 +34,17 @@ load_tree_constraints -placement
 # Repair runs with the scan enable free, so that the shift paths between
 # neighbouring flops get their hold delay too.
 unset_case_analysis [get_ports $design(scan_enable)]
+
+# Slew and load are repaired with a margin, since routed wires come out a
+# tenth longer than the placement estimate on average.
+repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin)
 
 # Buffers on nets that cross a lane are placed over it and must move to a
 # channel, up to half a lane height away.
 detailed_placement -max_displacement {500 100}
+move_to_channels
 check_placement -verbose
 global_connect
 

@@ -31,15 +31,40 @@ file delete $congestion
 global_route -congestion_iterations 15 \
   -congestion_report_file $congestion -allow_congestion -verbose
 
-report_channel_use groute_channels.txt
-
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# No repair runs at this stage yet. On the routed estimates repair_design ran
-# for over 30 minutes without finishing a pass, and repair_timing made no
-# move in 8 minutes, both on one thread. Timing is reported as routed.
+# The port budgets are measured again on the routed clock tree, as the
+# reports below do.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $design(scan_enable)]
+
+# Each move reroutes its nets, close to a second a move here, so the passes
+# on each endpoint are bounded. Unbounded, setup repair took ten minutes,
+# much of it on scan_out ports that no move can fix.
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 \
+  -max_passes $route(setup_passes) -skip_last_gasp
+repair_timing -hold -hold_margin $route(hold_margin)
+
+# Two drivers came out of timing repair just over the slew limit, so slew
+# and load are repaired once more.
+repair_design
+
+# Repair cells are legalised and their nets routed again. Every call of
+# global_route sets the pass count and the congestion switch anew. Without
+# them the incremental route ran 50 passes and dropped clock rules one net
+# at a time for over 15 minutes.
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+detailed_placement -max_displacement {500 100}
+move_to_channels
+check_placement -verbose
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $congestion
+report_channel_use groute_channels.txt
 
 global_connect
 

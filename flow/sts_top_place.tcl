@@ -50,6 +50,14 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# Channel crossings
+# ----------------------------------------------------------------------------
+
+# Timing-driven placement leaves repeaters of long east-west nets beside the
+# lanes in the north-south channels, where their nets cannot run straight.
+move_to_channels
+
+# ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
@@ -67,6 +75,7 @@ repair_timing -setup -repair_tns 100
 # Buffers on nets that cross a lane are placed over it and must move to a
 # channel, up to half a lane height away.
 detailed_placement -max_displacement {500 100}
+move_to_channels
 check_placement -verbose
 
 global_connect
@@ -77,6 +86,7 @@ global_connect
 
 estimate_parasitics -placement
 report_setup place_timing.txt
+report_summary place
 report_design_area
 report_cell_usage -verbose -file [file join $result_dir place_cells.txt]
 

@@ -140,6 +140,31 @@ foreach {clock chains} $domain_chains {
     }
     incr index
 
+    # The loop is cut so that the chain ends at the flop nearest its
+    # scan_out port, because in function that flop drives the port within
+    # the port budget. The long hop then falls on the chain's input, which
+    # only shift times.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out eq "NULL"} {
+      error "scan: no port scan_out\[$chain\]"
+    }
+    set port      [$scan_out getBBox]
+    set port_x    [expr {([$port xMin] + [$port xMax]) / 2}]
+    set port_y    [expr {([$port yMin] + [$port yMax]) / 2}]
+    set nearest   0
+    set best      -1
+    set position  0
+    foreach inst $order {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best    $distance
+        set nearest $position
+      }
+      incr position
+    }
+    set order [concat [lrange $order [expr {$nearest + 1}] end] [lrange $order 0 $nearest]]
+
     # A chain never ends on a synchronizer's first stage, which would put the
     # scan output behind a crossing.
     set last [lindex $order end]
@@ -163,10 +188,6 @@ foreach {clock chains} $domain_chains {
     # placement put on that net, so that every lane pin keeps the RTL's
     # connection and only the scan_out ports, which the sign-off
     # configuration lists as inserted, change their drivers.
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_out eq "NULL"} {
-      error "scan: no port scan_out\[$chain\]"
-    }
     if {$chain < 4} {
       set previous [$scan_out getNet]
       if {$previous eq "NULL" || [driving_pin $previous] ne "u_lane7/scan_out\[$chain\]"} {
