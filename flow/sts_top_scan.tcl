@@ -194,6 +194,12 @@ foreach {clock chains} $domain_chains {
         error "scan: scan_out\[$chain\] is not driven by u_lane7"
       }
       $scan_out disconnect
+
+      # A net keeps the port's name after the port leaves it, and the
+      # written netlist would then join it to the port again.
+      if {[$previous getName] eq [$scan_out getName]} {
+        $previous rename "[$scan_out getName]_lane"
+      }
     } else {
       set previous [port_net "scan_in\[$chain\]"]
       set tied     [$scan_out getNet]

@@ -176,3 +176,83 @@ this folder.
      - \-
      - not judged yet
      - \-
+   * - lane
+     - ``make -j2 signoff THREADS=8``, clean clone
+     - 654b8c5 (netlist of 40783fe)
+     - detailed route, 20 passes (run 10)
+     - -8.0
+     - -39.3
+     - +15.3 / +2.5
+     - 0 at global route
+     - 0 (router)
+     - 7,561
+   * - lane
+     - ``make lane-eco``, in the same run
+     - 654b8c5
+     - ECO, 7 threshold swaps (run 10)
+     - +5.4
+     - 0
+     - +15.3 / +2.5
+     - \-
+     - 0 (router)
+     - 7,561
+   * - lane
+     - ``signoff run signoff/sts_lane.toml``, in the same run
+     - 654b8c5
+     - whole sign-off, FAIL: design, clocks, power, ir, record (run 10)
+     - +5.4
+     - 0
+     - +2.5 (FF)
+     - \-
+     - 0 judged
+     - 7,561
+   * - top
+     - ``make top-groute``, in the same run
+     - 654b8c5
+     - global route, no repair (run 10)
+     - -170.2
+     - -1,422
+     - -48.7 / -40.6
+     - 886
+     - \-
+     - 4,402
+   * - top
+     - ``make top-route``, in the same run
+     - 654b8c5
+     - detailed route, two iterations (run 10)
+     - -137.5
+     - -701
+     - -43.9 / -41.4
+     - \-
+     - 2,881 (router)
+     - 4,402
+   * - top
+     - ``signoff run signoff/sts_top.toml``, in the same run
+     - 654b8c5
+     - whole sign-off, FAIL with 11 checks open (run 10)
+     - -50.2
+     - \-
+     - -38.4 / not read
+     - \-
+     - 11 of 14 rules broken
+     - 4,402
+   * - top
+     - ``make top-groute``, lane views of 9bf0404
+     - 9a59660
+     - global route with repair (run 11)
+     - +6.2
+     - 0
+     - +14.0 / +9.5
+     - 1,163
+     - \-
+     - 4,726
+   * - top
+     - ``make top-groute THREADS=4``, lane views of run 10
+     - 9a59660
+     - global route with repair (run 11)
+     - -50.2
+     - -547
+     - +10.2 / +8.5
+     - 814
+     - \-
+     - 4,806

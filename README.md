@@ -12,18 +12,20 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 ![Routed lane](doc/images/sts_lane_final.png)
 
 The routed lane above and the top (`doc/images/sts_top_final.png`) are
-drawn by `flow/image.py` from the final databases: macros in grey, standard
-cells coloured by unit, fill left out.
+drawn by `flow/image.py` from the final databases of run 10: macros in
+grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
 signoff` run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass. Neither level passes yet, and `make signoff` has
-not been run from a clean checkout. What is open is listed in
+project's own checks pass. The first such run (runs record 10, started at
+3b1baba and continued at 654b8c5 after a missing prerequisite) built both
+levels to GDS and gave SIGNOFF FAIL at both. What is open is listed in
 `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
-its commit and in `runs/`.
+its commit and in `runs/`. Two such changes followed, both to the lane's
+simulation checks (40783fe and 0e350b3, runs record 10).
 
 ## Targets and results
 
@@ -37,58 +39,52 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 900 MHz (1.111 ns) | sign-off: setup -30.6 ps at SS (74 endpoints, TNS -850 ps), hold +3.6 ps at FF | `signoff run signoff/sts_lane.toml`, ccdcfe6 (run 06) |
-| | | routed, flow's own report: WNS -30.6 ps, TNS -850 ps (SS); hold +23.5 ps (SS), +3.6 ps (FF); 0 router violations | `make lane-route`, 9bf0404 (run 05) |
-| core clock, top | 900 MHz | routed, flow's own report: WNS -145.4 ps, TNS -5,410 ps (SS); hold -33.9 ps (SS), -51.9 ps (FF); 2,805 router violations, lanes timed by views from their global-route database | `make top-final`, 58065be (run 07) |
+| core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +5.4 ps at SS, hold +2.5 ps at FF, after 7 threshold swaps on the routed lane; 0 router violations | `make -j2 signoff THREADS=8`, 654b8c5 (run 10) |
+| | | routed before the ECO, flow's own report: WNS -8.0 ps, TNS -39.3 ps (SS); hold +15.3 ps (SS), +2.5 ps (FF) | same run |
+| core clock, top | 900 MHz | sign-off: setup -50.2 ps at SS (and -136.3 ps on scan_out[1]), hold -38.4 ps at SS; no repair after the clock tree, route bounded to two iterations (2,881 router violations). With repair at global route (9a59660): -50.2 ps, hold +10.2 ps (SS) and +8.5 ps (FF), not yet routed | run 10; run 11 |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
-| lane cells | 26,000 estimated, 52,000 ceiling | 46,183 synthesized (sign-off's count), 60,454 routed | run 06 |
-| top cells | 14,000 estimated, 28,000 ceiling | 20,125 synthesized, 29,587 routed (1,945 hold buffers), lanes excluded | run 07 |
+| lane cells | 26,000 estimated, 52,000 ceiling | 46,303 synthesized (sign-off's count), 59,360 routed; 46,691 synthesized from the RTL of 0e350b3 | run 10 |
+| top cells | 14,000 estimated, 28,000 ceiling | 30,244 routed without repair after the tree; 34,565 at global route with repair, over the ceiling | run 10; run 11 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 06; `signoff run signoff/sts_top.toml --only bench`, e13134d |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 06 |
 | lane outline | rectangle, aspect at most 1.4, 53% | core 187.4 x 133.9 um, aspect 1.40, 53.0%; die 188.5 x 135.0 um | `make lane-floorplan`, run 08 |
 | top outline | long east-west, channels at most 12 um | die 813.3 x 305.7 um, channels 11.9 um | `make top-floorplan`, run 08 |
-| channel use (R8) | about 306 of 437 tracks in each of N, C and S | peak cut at global route: N 99.7%, C 99.0%, S 105.9%; router overflow 1,636 | run 07 |
+| channel use (R8) | about 306 of 437 tracks in each of N, C and S | peak cut at global route: N 100.0%, C 100.0%, S 105.9% (M2), 105.2% (M4), 102.7% (M6); 886 overflowing gcells | run 10 |
 | SLVT share | at most 28% of cells a level | lane 1.8%, top 2.1% | run 05; run 07 |
-| clock tree, top | the project's own | `core_clk` 380 to 879 ps (skew 499 ps), not balanced against the lanes; `feed_clk` 526 to 704 ps (179 ps); `ring_clk` 116 to 160 ps (44 ps), all SS | run 07 |
-| clock tree, lane | the project's own | insertion 261 to 408 ps, skew 146 ps (SS); 148 to 237 ps, 89 ps (FF) | `make lane-final`, ccdcfe6 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane not computed (locked macro power of a macro the lane does not hold); top 1.32% (VDD) and 1.50% (VSS) at 17.6 mW, an estimate, since the lanes count only by their Liberty views | run 06; `signoff run signoff/sts_top.toml`, 01d1294 (run 09) |
-| RC correlation | C within 8%, R within 12% of OpenRCX | not measured | |
-| stage margins | each stage within its recorded margin | not recorded | |
-| coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 98.8% and 98.7% | `signoff run ... --only coverage`, 9bf0404 (lane), 4123845 (top) |
-| mutants | 85% of 30 caught | lane 26 of 30, top 29 of 30 | run 06 (lane); `--only mutants`, 4123845 (top) |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL with slack, electrical, power, ir and record open; top not passed: of the checks reported, slack, electrical, clocks, routing, LVS, equivalence, RTL, macros, crossings, gate-level simulation and levels are open | run 06; run 09 |
+| clock tree, top | the project's own | `core_clk` 347 to 1,019 ps at SS, not balanced against the lanes; `feed_clk` 509 to 787 ps; `ring_clk` 97 to 131 ps | run 10 |
+| clock tree, lane | the project's own | insertion 279 to 401 ps, skew 122 ps (SS) | run 10 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane not computed (locked macro power of a macro the lane does not hold); top 1.93% on VDD, over its 1.7%, an estimate, since the lanes count only by their Liberty views | run 10 |
+| RC correlation | C within 8%, R within 12% of OpenRCX | missed on both levels: R +55.6% on M2, +16.1% on M3, +12.6 to +12.8% on M4; C up to +23.8% (lane M6) and +17.2% (top M7) | `make lane-rc-correlation`, `top-rc-correlation`, run 10 |
+| stage margins | each stage within its recorded margin (`flow/margins.tcl`) | lane within its margins (gaps 25.2, 1.7, 0.0 ps); top global route 32.7 ps from the final WNS against 15 | `make lane-stage-margins`, `top-stage-margins`, run 10 |
+| coverage | 90% of lines and branches | lane and top pass (over 90%) | run 10 |
+| mutants | 85% of 30 caught | lane 26 of 30, top passes | run 10 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (design, clocks, power, ir, record); top SIGNOFF FAIL (structure, design, ir, routing, DRC, LVS, slack, clocks, electrical, levels, record) | run 10 |
 
 ## Open work
 
-- The lane misses setup by 30.6 ps at SS, on paths from the level-3
-  `pending_fill` register into the level-2 slots, and slew at 10 pins
-  (worst 418 ps against 320). Threshold swaps on the routed database
-  (`make lane-eco`) closed setup at +6.9 ps but left 145 nets open in LVS,
-  so the final views are taken from the route stage (runs record 05).
-- The lane's power and IR drop stop at a locked limit that gives
-  `fakeram_256x128` a macro power, while the five-level lane holds no such
-  macro. The row stays open in `signoff/pending`.
-- The top is a dirty first pass (runs record 07): its detailed route was
-  bounded to two iterations and left 2,805 violations and 114 shorts, it
-  has no timing repair after the clock tree (setup -145 ps, hold -52 ps at
-  FF, 523 slew misses), `core_clk` is not balanced against the lanes, and it
-  was timed against lane views from the lane's global-route database. It
-  holds 29,587 cells against the 28,000 ceiling. Channel S is about 5% over
-  its tracks at the first stream rank, so finding R8 stays open.
-- The top's gate-level simulations fail from random starts: a lane heap
-  assertion fires before the top's reset synchronizers, which start random,
-  have put the lanes (simulated as RTL there) into reset.
-- Flat timing fails on the same top paths and on hold from the command
-  router into the lanes (-58.7 ps at FF).
-- The top's scan stitch puts its own `core_clk` flops ahead of lane 0 on
-  chains 0 to 3, which the equivalence and RTL checks report as four changed
-  lane inputs. The lanes' chains run 0 to 7 in RTL order, so the hop from
-  `u_lane3` to `u_lane4` crosses the die.
-- `make signoff` has not yet been run from a clean checkout. The lane's
-  detailed route alone takes 84 minutes on 8 threads.
-- RC correlation against OpenRCX and the stage margins have not been
-  measured.
+- The lane's clock slew at TT is 65 ps at two pins on one leaf of the
+  level-3 stage clock, against 60. Power and IR drop stop at a locked limit
+  that gives `fakeram_256x128` a macro power, while the five-level lane holds
+  no such macro (listed in `signoff/pending`).
+- The lane is built anew by the next `make signoff`: the RTL change of
+  0e350b3 changes its synthesized netlist (46,691 cells).
+- The top of run 10 has no repair after the clock tree and a detailed route
+  bounded to two iterations, so it misses setup, hold, slew, routing, LVS and
+  DRC. Repair at global route (runs record 11) meets hold and slew there but
+  misses setup by 50.2 ps on the lanes of run 10, adds cells to 34,565
+  against the 28,000 ceiling, and has not been routed.
+- The top's scan_out ports stay joined to the net from `u_lane7` in the
+  written netlist (structure, scan shift), and its chains ended far from the
+  ports in run 10. Both have fixes in the flow (9a59660 and after) that are
+  checked only to placement.
+- `core_clk` is not balanced against the lanes (port skew 139.7 ps against
+  55.6). Channel S is about 5% over its tracks at the first stream rank, so
+  finding R8 stays open. The top's IR drop is 1.93% against 1.7%.
+- The flow's per-layer wire estimate misses the RC correlation target on
+  both levels, most on M2 resistance (+55.6%).
+- `make signoff` has run once, with one interruption (runs record 10); a run
+  from an empty folder without interruption is still to be made.
 
 ## Use
 
@@ -182,8 +178,9 @@ The project's own checks beside the sign-off command:
 
 | check | result | run |
 |---|---|---|
-| scan shift, lane | PASS, 4 chains of 1,828 and 1,829 flops, 0 mismatches | `scripts/scan_shift.py sts_lane 4` on `final.v`, ccdcfe6 |
-| scan shift, top | PASS, 8 chains through the lanes (63,309 flops), 0 mismatches | `scripts/scan_shift.py sts_top 8` on both `final.v`, 58065be |
-| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `scripts/reset_xcheck.sh`, e13134d (top RTL), 58065be (netlists) |
-| flat timing | FAIL: setup -145.4 ps at SS (func); hold -33.9 ps (SS, func), -13.3 ps (SS, shift), -58.7 ps (FF, both modes), worst from the command router into `u_lane4`; every net annotated | `make flat-timing`, 58065be |
-| bad inputs | each script fails on its own bad input (`make own-check-faults`), seen on netlists and SPEF from the global-route lane and the clock-tree top | fa237c4 |
+| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` in `make signoff`, 654b8c5 (run 10) |
+| scan shift, top | FAIL: after 14,632 flops the net from `u_lane7` reaches both `scan_out[0]` and the first top flop | `make top-scan-shift`, run 10 |
+| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck`, run 10 |
+| flat timing | FAIL: setup -162.9 ps at SS (func); hold -38.4 ps (SS, func), -17.8 ps (SS, shift), -41.4 ps (FF); 20 drivers without full parasitics | `make flat-timing`, run 10 |
+| RC correlation, stage margins | see the table of targets | run 10 |
+| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`) | fa237c4; 6669887 |
