@@ -23,7 +23,7 @@ FORCE:
 tech: $(TECH_DIR)/tech.tcl
 
 $(TECH_DIR)/tech.hash: FORCE
-	@$(STAMP) $@ "$(FLOW_HOME)" flow/tech.tcl
+	@$(STAMP) $@ "$(FLOW_HOME)" flow/tech.tcl flow/rc_fit_sts_lane.tcl flow/rc_fit_sts_top.tcl
 
 $(TECH_DIR)/tech.tcl: $(TECH_DIR)/tech.hash
 	tclsh flow/tech.tcl $(TECH_DIR) > $(TECH_DIR)/tech.log

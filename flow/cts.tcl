@@ -100,6 +100,38 @@ foreach iterm $memory_clocks {
 
 load_tree_constraints -placement
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock slew to 60 ps at TT, which the tree builder does not
+# see. A tree buffer whose sinks see more than cts(max_slew) at the slow
+# corner takes the next stronger buffer.
+set stronger [dict create {*}$cts(stronger_buffers)]
+set resized  0
+foreach buffer [get_cells -quiet clkbuf*] {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set worst  0.0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  set master [get_property $buffer ref_name]
+  while {$worst > $cts(max_slew) && [dict exists $stronger $master]} {
+    set master [dict get $stronger $master]
+    replace_cell $buffer $master
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    incr resized
+  }
+  if {$worst > $cts(max_slew)} {
+    puts [format "cts: %s still gives %.1f ps at its sinks" [get_full_name $buffer] $worst]
+  }
+}
+puts "cts: $resized tree buffers resized for clock slew"
+
 # Repair runs with the scan enable free, so that the shift paths between
 # neighbouring flops get their hold delay too.
 unset_case_analysis [get_ports $design(scan_enable)]

@@ -220,7 +220,45 @@ dict for {name entry} $drivers {
     swap_cell $driver $original
   }
 }
-puts "eco: $setup_swaps swaps for setup, [expr {[dict size $swapped] - $setup_swaps}] for slew"
+set slew_swaps [expr {[dict size $swapped] - $setup_swaps}]
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock slew to 60 ps at TT. Routed clock nets are mostly
+# wire, so their slew at SS is only 10 to 25% above TT, and route(clock_slew)
+# stands for the TT limit at the slow corner. A tree buffer over it moves to
+# SLVT unless that costs hold below the margin anywhere.
+proc sink_slew {buffer} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $buffer -filter "direction==output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set hold_floor [expr {min([worst_slack -min], $route(hold_margin))}]
+foreach buffer [get_cells -quiet clkbuf*] {
+  set slew [sink_slew $buffer]
+  set twin [flavour_twin $buffer SL]
+  if {$slew <= $route(clock_slew) || $twin eq ""} {
+    continue
+  }
+  set original [get_property $buffer ref_name]
+  replace_cell $buffer $twin
+  set after [sink_slew $buffer]
+  if {$after < $slew && [worst_slack -min] >= $hold_floor} {
+    dict set swapped [get_full_name $buffer] [list $buffer $original]
+  } else {
+    swap_cell $buffer $original
+  }
+  puts [format "eco: %s %.1f ps at its sinks, %.1f ps as SLVT" [get_full_name $buffer] $slew $after]
+}
+set clock_swaps [expr {[dict size $swapped] - $setup_swaps - $slew_swaps}]
+puts "eco: $setup_swaps swaps for setup, $slew_swaps for slew, $clock_swaps for clock slew"
 
 # ----------------------------------------------------------------------------
 # Wire check

@@ -43,9 +43,14 @@ foreach lib [$db getLibs] {
 }
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_width  [expr {ceil(sqrt($core_area * $floorplan(aspect)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The outline is frozen, so a netlist that outgrows it stops here instead of
+# moving the lane's pins and the top's channels.
+lassign $floorplan(core_size) core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $floorplan(max_utilization)} {
+  error [format "floorplan: the netlist fills %.1f%% of the frozen core, more than %.1f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $floorplan(max_utilization)}]]
+}
 
 # The core stands back from the die edge by two rows, so that the outer
 # rails keep their vias inside the die.
@@ -60,7 +65,7 @@ puts $channel [format "cell_area_um2    %10.1f" $cell_area]
 puts $channel [format "macro_area_um2   %10.1f" $macro_area]
 puts $channel [format "core_width_um    %10.3f" $core_width]
 puts $channel [format "core_height_um   %10.3f" $core_height]
-puts $channel [format "utilization_pct  %10.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $channel [format "utilization_pct  %10.1f" [expr {100.0 * $utilization}]]
 close $channel
 
 # ----------------------------------------------------------------------------

@@ -16,10 +16,10 @@ set synth(flavour)  L
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set floorplan(utilization)  0.53
-set floorplan(aspect)       1.4
-set floorplan(halo)         2.0
-set floorplan(script)       flow/sts_lane_floorplan.tcl
+set floorplan(core_size)        {187.434 133.920}
+set floorplan(max_utilization)  0.56
+set floorplan(halo)             2.0
+set floorplan(script)           flow/sts_lane_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -35,10 +35,12 @@ set place(scan_not_last)  {stage_first}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts(root_buffer)   BUFx12_ASAP7_75t_L
-set cts(buffers)       {BUFx12_ASAP7_75t_L}
-set cts(setup_margin)  10
-set cts(hold_margin)   10
+set cts(root_buffer)       BUFx12_ASAP7_75t_L
+set cts(buffers)           {BUFx12_ASAP7_75t_L}
+set cts(stronger_buffers)  {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(max_slew)          70
+set cts(setup_margin)      20
+set cts(hold_margin)       10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -46,6 +48,7 @@ set cts(hold_margin)   10
 
 set route(adjustment)             0.25
 set route(congestion_iterations)  30
-set route(setup_margin)           5
+set route(setup_margin)           15
 set route(hold_margin)            10
+set route(clock_slew)             64
 set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -142,13 +142,34 @@ if {![regexp {set_layer_rc -layer M5 } $rc] || ![regexp {set_wire_rc -signal} $r
   error "tech: setRC.tcl no longer has the M5 or signal estimate"
 }
 
-# The kit's clock estimate (51 mohm/um) stands for M2 to M3. The tree is
-# routed from M4 up, so clock nets take M5's values.
-append rc "set_wire_rc -clock -layer M5\n"
-
 # M8 and M9 carry no resistance in the kit, which stops drop analysis.
 append rc "set_layer_rc -layer M8 -resistance 8.4E-03\n"
 append rc "set_layer_rc -layer M9 -resistance 8.9E-03\n"
+
+# The kit's values miss OpenRCX by up to 56% on M2 R and 24% on C, and the
+# levels differ in their neighbours. Each level takes its own fit to a routed
+# database in place of the kit's values of the layers it routes.
+append rc "\nswitch -- \[\[ord::get_db_block\] getName\] {\n"
+foreach level {sts_lane sts_top} {
+  set path [file join [file dirname [info script]] rc_fit_$level.tcl]
+  if {![file exists $path]} {
+    error "tech: $path missing, see make rc-fit"
+  }
+  set channel [open $path r]
+  set fit [read $channel]
+  close $channel
+  set commands {}
+  foreach line [split $fit "\n"] {
+    if {[regexp {^\s*set_(layer|wire)_rc} $line]} {
+      lappend commands "    [string trim [lindex [split $line ";"] 0]]"
+    }
+  }
+  if {![regexp {set_wire_rc -signal} $fit] || ![regexp {set_wire_rc -clock} $fit]} {
+    error "tech: $path has no signal or clock estimate"
+  }
+  append rc "  $level {\n[join $commands \n]\n  }\n"
+}
+append rc "  default {\n    error \"rc.tcl: no fitted estimate for this design\"\n  }\n}\n"
 
 write_file [file join $out_dir rc.tcl] $rc
 

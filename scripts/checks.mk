@@ -132,6 +132,30 @@ top-reset-xcheck: $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
 
 FAULT_DIR ?= $(OWN_DIR)/faults
 
+# ----------------------------------------------------------------------------
+# Wire estimate fitted to extraction
+# ----------------------------------------------------------------------------
+
+# Writes flow/rc_fit_LEVEL.tcl from a routed database of each level. The
+# files are committed, so only a deliberate refit runs this, with the
+# databases and the run named on the command line.
+RC_FIT_LANE_DB ?=
+RC_FIT_TOP_DB  ?=
+RC_FIT_BASIS   ?=
+
+.PHONY: rc-fit
+rc-fit:
+	@test -n "$(RC_FIT_LANE_DB)" -a -n "$(RC_FIT_TOP_DB)" -a -n "$(RC_FIT_BASIS)" \
+	  || { echo "rc-fit: give RC_FIT_LANE_DB, RC_FIT_TOP_DB and RC_FIT_BASIS"; exit 1; }
+	mkdir -p $(CORR_DIR)
+	for level in sts_lane sts_top; do \
+	  database=$$([ $$level = sts_lane ] && echo $(RC_FIT_LANE_DB) || echo $(RC_FIT_TOP_DB)); \
+	  DATABASE=$$database REPORT=$(CORR_DIR)/$${level}_rc_fit.rpt FIT_OUT=flow/rc_fit_$$level.tcl \
+	    FIT_BASIS="$(RC_FIT_BASIS)" $(CORR_RC) > $(CORR_DIR)/$${level}_rc_fit.log 2>&1 & \
+	done; wait
+	grep -q "^RC fit written to flow/rc_fit_sts_lane.tcl" $(CORR_DIR)/sts_lane_rc_fit.log
+	grep -q "^RC fit written to flow/rc_fit_sts_top.tcl" $(CORR_DIR)/sts_top_rc_fit.log
+
 # Each check must fail on its bad input with the expected message.
 own-check-faults:
 	mkdir -p $(FAULT_DIR)
