@@ -229,7 +229,8 @@ set slew_swaps [expr {[dict size $swapped] - $setup_swaps}]
 # Sign-off holds clock slew to 60 ps at TT. Routed clock nets are mostly
 # wire, so their slew at SS is only 10 to 25% above TT, and route(clock_slew)
 # stands for the TT limit at the slow corner. A tree buffer over it moves to
-# SLVT unless that costs hold below the margin anywhere.
+# SLVT when that brings it under the bound without taking setup or hold
+# slack below their margins anywhere, since a faster branch moves skew.
 proc sink_slew {buffer} {
   set worst 0.0
   foreach pin [get_pins -of_objects $buffer -filter "direction==output"] {
@@ -240,7 +241,8 @@ proc sink_slew {buffer} {
   return $worst
 }
 
-set hold_floor [expr {min([worst_slack -min], $route(hold_margin))}]
+set hold_floor  [expr {min([worst_slack -min], $route(hold_margin))}]
+set setup_floor [expr {min([worst_slack -max], $route(setup_margin))}]
 foreach buffer [get_cells -quiet clkbuf*] {
   set slew [sink_slew $buffer]
   set twin [flavour_twin $buffer SL]
@@ -250,7 +252,8 @@ foreach buffer [get_cells -quiet clkbuf*] {
   set original [get_property $buffer ref_name]
   replace_cell $buffer $twin
   set after [sink_slew $buffer]
-  if {$after < $slew && [worst_slack -min] >= $hold_floor} {
+  if {$after <= $route(clock_slew) && [worst_slack -min] >= $hold_floor
+      && [worst_slack -max] >= $setup_floor} {
     dict set swapped [get_full_name $buffer] [list $buffer $original]
   } else {
     swap_cell $buffer $original

@@ -38,7 +38,9 @@ set place(scan_not_last)  {stage_first}
 set cts(root_buffer)       BUFx12_ASAP7_75t_L
 set cts(buffers)           {BUFx12_ASAP7_75t_L}
 set cts(stronger_buffers)  {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set cts(max_slew)          70
+# The estimate at the tree fell short of the routed clock slew by up to a
+# quarter on gated leaves (55 against 72 ps at SS, run 10).
+set cts(max_slew)          50
 set cts(setup_margin)      20
 set cts(hold_margin)       10
 
