@@ -11,4 +11,4 @@ set_layer_rc -layer M4  -resistance 1.8006E-02 -capacitance 1.8731E-01  ;#  2948
 set_layer_rc -layer M5  -resistance 1.8977E-02 -capacitance 1.8790E-01  ;#  1930 nets     52088 um
 set_layer_rc -layer M6  -resistance 1.1870E-02 -capacitance 1.4234E-01  ;#   905 nets     21224 um
 set_wire_rc -signal -resistance 2.2895E-02 -capacitance 1.7847E-01
-set_wire_rc -clock  -resistance 4.3760E-02 -capacitance 1.5482E-01
+set_wire_rc -clock  -resistance 2.4596E-02 -capacitance 1.8064E-01

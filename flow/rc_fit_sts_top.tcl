@@ -12,4 +12,4 @@ set_layer_rc -layer M5  -resistance 1.8983E-02 -capacitance 1.5904E-01  ;#   993
 set_layer_rc -layer M6  -resistance 1.1874E-02 -capacitance 1.9992E-01  ;#  1342 nets    127514 um
 set_layer_rc -layer M7  -resistance 1.2502E-02 -capacitance 1.2542E-01  ;#   574 nets     58068 um
 set_wire_rc -signal -resistance 2.1697E-02 -capacitance 1.8341E-01
-set_wire_rc -clock  -resistance 2.7421E-02 -capacitance 1.5688E-01
+set_wire_rc -clock  -resistance 2.0565E-02 -capacitance 1.7704E-01

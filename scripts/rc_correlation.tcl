@@ -382,18 +382,25 @@ lappend lines [format "%-7s %6d  %8.2f %8.2f %+8.1f  %8.4f %8.4f %+8.1f  %s" sig
   $estimate(r,signal) $r_mean [error_pct $estimate(r,signal) $r_mean] \
   $estimate(c,signal) $c_mean [error_pct $estimate(c,signal) $c_mean] "not judged"]
 
-# The clock estimate is one value for the whole tree, so clock nets are fitted
-# by their totals, with vias counted into the wire.
+# The clock estimate is one value for the whole tree. It takes the fitted
+# layer values weighted by the clock nets' own lengths on each layer. Their
+# extracted totals per um also hold the vias down to the sinks, which short
+# leaf nets are full of, and charged to a long trunk they doubled its delay.
 set clock_length 0.0
 set clock_r      0.0
 set clock_c      0.0
 foreach sample $clock_samples {
-  lassign $sample length figures resistance capacitance
-  set clock_length [expr {$clock_length + $length}]
-  set clock_r      [expr {$clock_r + $resistance}]
-  set clock_c      [expr {$clock_c + $capacitance}]
+  lassign $sample length figures
+  dict for {term value} $figures {
+    if {[string match V* $term] || ![info exists extracted(c,$term)]} {
+      continue
+    }
+    set clock_length [expr {$clock_length + $value}]
+    set clock_r      [expr {$clock_r + $value * $extracted(r,$term)}]
+    set clock_c      [expr {$clock_c + $value * $extracted(c,$term)}]
+  }
 }
-if {[llength $clock_samples] > 0} {
+if {$clock_length > 0.0} {
   set extracted(r,clock) [expr {$clock_r / $clock_length}]
   set extracted(c,clock) [expr {$clock_c / $clock_length}]
   lappend lines [format "%-7s %6d  %8.2f %8.2f %+8.1f  %8.4f %8.4f %+8.1f  %s" clock [llength $clock_samples] \
