@@ -136,7 +136,7 @@ puts "cts: $resized tree buffers resized for clock slew"
 # neighbouring flops get their hold delay too.
 unset_case_analysis [get_ports $design(scan_enable)]
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_hold $cts(hold_margin)
 
 detailed_placement
 check_placement -verbose

@@ -38,7 +38,7 @@ foreach round {first second} {
   repair_design
   unset_case_analysis [get_ports $design(scan_enable)]
   repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
-  repair_timing -hold -hold_margin $route(hold_margin)
+  repair_hold $route(hold_margin)
   read_sdc $::env(SDC_FILE)
   detailed_placement
   check_placement -verbose

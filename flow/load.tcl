@@ -179,6 +179,16 @@ proc load_routed_constraints {spef_name} {
   }
 }
 
+# The kit's delay cells fall under the *xp* pattern of the cells kept out of
+# synthesis and repair. Hold repair may use them, since one gives the delay
+# of three or four of the smallest buffers allowed otherwise.
+proc repair_hold {margin} {
+  global tech
+  unset_dont_use $tech(hold_cells)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $tech(hold_cells)
+}
+
 # Insertion delay and skew of each clock, one corner at a time
 proc report_clock_tree {file_name} {
   global corners result_dir

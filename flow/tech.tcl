@@ -105,6 +105,7 @@ set dont_use {
   DFFHQN*H2V2X*
 }
 append tcl "set tech(dont_use)   [list [string trim [regsub -all {\s+} $dont_use { }]]]\n"
+append tcl "set tech(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}\n"
 append tcl "set tech(site)       asap7sc7p5t\n"
 append tcl "set tech(tap_cell)   TAPCELL_ASAP7_75t_R\n"
 append tcl "set tech(tie_high)   {TIEHIx1_ASAP7_75t_L H}\n"
