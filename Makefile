@@ -159,3 +159,4 @@ $(eval $(call level_rules,LANE,lane,sts_lane))
 -include flow/top.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
+-include flow/handoff.mk
