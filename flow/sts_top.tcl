@@ -29,7 +29,9 @@ set floorplan(halo_y)   0.54
 
 set place(density)        0.45
 set place(rank_fill)      0.35
+set place(rank_wing)      0.4
 set place(scan_not_last)  {stage_first}
+set place(hop_buffer)     BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -44,6 +46,15 @@ set cts(setup_margin)  40
 set cts(hold_margin)   20
 set cts(slew_margin)   20
 set cts(cap_margin)    20
+
+# The trunk runs on channel centre lines with a repeater at least every
+# 90 um, since the fitted clock wire gives a BUFx12 about 50 ps of slew at
+# SS over that length. Balancing adds BUFx4 stages of about 25 ps at SS.
+set cts(trunk_buffer)       BUFx12_ASAP7_75t_L
+set cts(delay_buffer)       BUFx4_ASAP7_75t_L
+set cts(repeater_distance)  90
+set cts(leaf_wire)          100
+set cts(balance_passes)     3
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -173,12 +184,14 @@ proc channel_band {name} {
 }
 
 # The stream's beat (tdata 0-511, tkeep 512-575, tlast 576) is split over the
-# east-west channels by their free tracks: 141 bits in N, 198 bits with the
-# control in C and 237 bits in S.
+# east-west channels: 178 bits in N, 199 with the control in C and 200 in S.
+# Each rank's S bits climb into its north-south channel and come back down
+# past the corner of the crossing, two wires a bit on the 11.5 um of M3 and
+# M5 there, which 237 bits overflowed. N has the most tracks to spare.
 proc feed_channel {bit} {
-  if {$bit <= 140} {
+  if {$bit <= 177} {
     return N
-  } elseif {$bit <= 338 || $bit == 576} {
+  } elseif {$bit <= 375 || $bit == 576} {
     return C
   }
   return S

@@ -5,9 +5,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # The global router blocks the layer above a block's highest obstruction, so
-# the lane's M6 obstruction took M7 over every lane. The lane is read from a
-# run-time copy of its abstract without that obstruction, and the routing
-# blockages below stand in for it.
+# the lane's M6 obstruction took M7 over every lane, and it still took 91 to
+# 94% of it with the supply pins cut out of the obstruction. The lane is read
+# from a run-time copy of its abstract without that obstruction, and the
+# routing blockages below stand in for it.
 set original [open $::env(LANE_LEF) r]
 set lane_lef [file join $result_dir sts_lane_top.lef]
 set copy     [open $lane_lef w]
@@ -52,8 +53,8 @@ proc snap {value grid} { expr {($value / $grid) * $grid} }
 # ----------------------------------------------------------------------------
 
 # Two rows of four lanes with 12 um channels around and between them give a
-# die of 5 x 12 + 4 x lane width by 3 x 12 + 2 x lane height, 936 x 352 um
-# for a 219 x 158 um lane. Lane origins are snapped down to 0.576 um in x
+# die of 5 x 12 + 4 x lane width by 3 x 12 + 2 x lane height, 813.3 x
+# 305.7 um for the 188.5 x 135.0 um lane. Lane origins are snapped down to 0.576 um in x
 # (M3, M5 and M7 pitches) and 0.192 um in y (M4 and M6 pitches), so that the
 # lanes' pins stay on the top's tracks and no channel exceeds 12 um.
 set lane_master  [$db findMaster sts_lane]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] sts_top_channel_use.tcl]
+source [file join [file dirname [info script]] sts_top_clock.tcl]
 
 load_database 4_cts.odb
 read_lane_views
@@ -48,7 +49,7 @@ unset_case_analysis [get_ports $design(scan_enable)]
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 \
   -max_passes $route(setup_passes) -skip_last_gasp
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_hold $route(hold_margin)
 
 # Two drivers came out of timing repair just over the slew limit, so slew
 # and load are repaired once more.
@@ -77,6 +78,9 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_setup groute_timing.txt
 report_summary groute [list overflow_gcells [overflow_gcells]]
+report_clock_tree groute_clock.txt
+report_lane_latency groute_clock.txt
+report_clock_arrivals groute_arrivals.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $result_dir groute_electrical.txt]
 

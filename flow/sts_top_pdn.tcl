@@ -30,16 +30,21 @@ set m7_spacing 0.544
 set m7_pitch   [expr {$lane_pitch / 10.0}]
 set m7_offset  [expr {$west_gap / 2.0 - $m7_width - $m7_spacing / 2.0}]
 
-# M8 and M9 carry power only. M9 pairs stand 50 um apart, one bump site of
-# each rail a pair, VDD and VSS interleaved.
+# M8 and M9 carry power only and are sized for the lanes' current. M8 is
+# limited to 2 um a strap, so its pairs repeat every 6.24 um. Each rail's M9
+# is a group of three 2 um straps centred on the bump sites at x = 10 + 50k
+# (VSS) and 35 + 50k (VDD). pdngen drops without a message a strap that
+# stands 1.5 um from its neighbour, so the straps of a group are 3 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
   -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.96 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.12 -pitch 6.24 -offset 2.0
+foreach m9_offset {5.0 10.0 15.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $m9_offset
+}
 
 # pdngen's default cut arrays above M6 break the deck's via spacing, so the
 # upper connections take an explicit cut pitch.

@@ -83,8 +83,9 @@ set_io_pin_constraint -pin_names [port_names {^feed_(clk|rst_n)$}] \
 # Placement
 # ----------------------------------------------------------------------------
 
-# The S channel's 237 bits need one pin a track on M4 and M6, so pins come
-# within 0.6 um of the die corners. A pin right on the corner could not be
-# reached by detailed routing (DRT-0255 on feed_out_tdata[387]).
+# The 200 bits of S take about every other track of M4 and M6 on its
+# 11.9 um, so pins come within 0.6 um of the die corners. A pin right on the
+# corner could not be reached by detailed routing (DRT-0255 on
+# feed_out_tdata[387]).
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0.6 \
   -min_distance 1 -min_distance_in_tracks

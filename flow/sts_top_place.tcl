@@ -50,6 +50,52 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# Lane-to-lane nets
+# ----------------------------------------------------------------------------
+
+# The global router laid every net from one lane pin to another on M6, and the
+# 17 bits of a configuration hop with the 4 scan bits stacked in one gcell row
+# of N or C, up to 19 wires on 9 tracks, while M2 and M4 beside them were
+# half free. Each such net is given a buffer 2 um out from its driving pin, so
+# that the long run starts at a cell and takes any horizontal layer. The
+# buffers are inserted after global placement, which removed them, and are
+# kept from repair for the same reason.
+set lane_hops 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set lane_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      incr lane_loads
+    }
+  }
+  if {$lane_loads == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set box    [[$driver getInst] getBBox]
+  set offset [ord::microns_to_dbu 2.0]
+  set gaps   [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                   [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lindex [lsort -integer -indices $gaps] 0] {
+    0 { set x [expr {[$box xMin] - $offset}] }
+    1 { set x [expr {[$box xMax] + $offset}] }
+    2 { set y [expr {[$box yMin] - $offset}] }
+    3 { set y [expr {[$box yMax] + $offset}] }
+  }
+  set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  insert_buffer -buffer_cell $place(hop_buffer) -net [get_nets -of_objects [get_pins $pin_name]] \
+    -buffer_name lane_hop$lane_hops -net_name lane_hop_net$lane_hops \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr lane_hops
+}
+set_dont_touch [get_cells lane_hop*]
+puts "buffered $lane_hops nets between lanes"
+
+# ----------------------------------------------------------------------------
 # Channel crossings
 # ----------------------------------------------------------------------------
 

@@ -5,17 +5,23 @@
 set block  [ord::get_db_block]
 set halo_x [ord::microns_to_dbu $floorplan(halo_x)]
 
-proc make_region {name x_low y_low x_high y_high members} {
+# Each box is {x_low y_low x_high y_high} in dbu
+proc make_region {name boxes members} {
   set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "region %-16s %5d cells  %8.3f %8.3f %8.3f %8.3f" $name [llength $members] \
-    [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $y_low] \
-    [ord::dbu_to_microns $x_high] [ord::dbu_to_microns $y_high]]
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    puts [format "region %-16s %5d cells  %8.3f %8.3f %8.3f %8.3f" $name [llength $members] \
+      [ord::dbu_to_microns $x_low] [ord::dbu_to_microns $y_low] \
+      [ord::dbu_to_microns $x_high] [ord::dbu_to_microns $y_high]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -56,8 +62,15 @@ foreach inst [$block getInsts] {
   set area($rank,$name) [expr {$area($rank,$name) + double([$master getWidth]) * [$master getHeight]}]
 }
 
-# Each region is as deep as its registers need at the rank fill, which leaves
-# room for their multiplexers and repair buffers.
+# Each region holds its registers at the rank fill, which leaves room for
+# their multiplexers and repair buffers. The C region stands in the
+# north-south channel, centred on C. An N or S region runs up or down the
+# north-south channel from its east-west channel, and a bit placed there
+# crosses the corner of the crossing twice on M3 and M5. With every S bit
+# there, 2 x 237 wires met about 420 tracks and overflowed, so part of the
+# N and S regions, place(rank_wing) of their area, lies in two wings along
+# the east-west channel on either side of the crossing.
+set halo_y [ord::microns_to_dbu $floorplan(halo_y)]
 foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
   set x_low  [expr {[lindex [lane_box $west_lane] 2] + $halo_x}]
   set x_high [expr {[lindex [lane_box $east_lane] 0] - $halo_x}]
@@ -65,17 +78,30 @@ foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
     if {[llength $members($rank,$name)] == 0} {
       error "regions: no registers of u_feed_rank$rank in channel $name"
     }
-    set depth [expr {round($area($rank,$name) / ($x_high - $x_low) / $place(rank_fill))}]
+    set size [expr {$area($rank,$name) / $place(rank_fill)}]
     lassign [channel_band $name] low high
-    switch $name {
-      N { set y_low [expr {$high - $depth}]; set y_high $high }
-      S { set y_low $low; set y_high [expr {$low + $depth}] }
-      C {
-        set y_low  [expr {($low + $high - $depth) / 2}]
-        set y_high [expr {$y_low + $depth}]
-      }
+    if {$name eq "C"} {
+      set depth  [expr {round($size / ($x_high - $x_low))}]
+      set y_low  [expr {($low + $high - $depth) / 2}]
+      make_region feed_rank${rank}_$name \
+        [list [list $x_low $y_low $x_high [expr {$y_low + $depth}]]] $members($rank,$name)
+      continue
     }
-    make_region feed_rank${rank}_$name $x_low $y_low $x_high $y_high $members($rank,$name)
+
+    set depth [expr {round((1.0 - $place(rank_wing)) * $size / ($x_high - $x_low))}]
+    if {$name eq "N"} {
+      set column  [list $x_low [expr {$high - $depth}] $x_high $high]
+      set wing_y0 [expr {$low + $halo_y}]
+      set wing_y1 $high
+    } else {
+      set column  [list $x_low $low $x_high [expr {$low + $depth}]]
+      set wing_y0 $low
+      set wing_y1 [expr {$high - $halo_y}]
+    }
+    set wing [expr {round($place(rank_wing) * $size / 2 / ($wing_y1 - $wing_y0))}]
+    make_region feed_rank${rank}_$name [list $column \
+      [list [expr {$x_low - $wing}] $wing_y0 $x_low $wing_y1] \
+      [list $x_high $wing_y0 [expr {$x_high + $wing}] $wing_y1]] $members($rank,$name)
   }
 }
 
@@ -95,4 +121,4 @@ if {[llength $ring] == 0} {
   error "regions: no instances of u_ring_ctrl"
 }
 lassign [lane_box 0] x_low y_low
-make_region ring_ctrl 0 $y_low [expr {$x_low - $halo_x}] [lindex [channel_band N] 0] $ring
+make_region ring_ctrl [list [list 0 $y_low [expr {$x_low - $halo_x}] [lindex [channel_band N] 0]]] $ring
