@@ -29,6 +29,9 @@ rise side         orders that trigger when the traded price rises to or through
 fall side         orders that trigger when the traded price falls to or through
                   the trigger (sell stop, buy if-touched), side bit 1
 handle            11-bit order name chosen by the host, 2,048 per side
+copy              one stored insert of a handle, of which there can be several
+stale             a copy whose stored generation differs from its handle's
+                  current generation
 generation        4-bit count of cancels of one handle, kept by the lane
 offset            trigger price minus the lane's base price, 20 bits
 key               offset (complemented on the fall side), then sequence
@@ -94,8 +97,9 @@ scan_out             out  8      all        scan chain outputs
 The stream is a neighbour's AXI4-Stream that crosses the block through two
 full register slices. It leaves exactly two ``feed_clk`` cycles after it
 enters when ``feed_out_tready`` is high, sustains one beat a cycle, and is
-never reordered, dropped or duplicated. ``feed_in_tready`` depends only on
-registers.
+never reordered, dropped or duplicated. Each beat keeps the ``tdata``,
+``tkeep`` and ``tlast`` with which it entered. ``feed_in_tready`` depends only
+on registers.
 
 3 Data formats
 ==============
@@ -108,7 +112,7 @@ A command is taken on a transfer of ``cmd_valid`` and ``cmd_ready``.
 ==========  =====  =========================================================
 bits        name   meaning
 ==========  =====  =========================================================
-95:93       op     1 insert, 2 cancel; any other value is discarded
+95:93       op     1 insert, 2 cancel, any other value discarded
 92          side   0 rise, 1 fall
 91:76       cntr   contract number, matched against the binding table
 75:65       hndl   order handle
@@ -122,10 +126,23 @@ the handle already resting becomes stale. A command whose contract matches no
 bound lane, or whose op is not 1 or 2, is discarded and counted in the top's
 discard counter (register ``T9``).
 
+A cancel of a handle that has no copy resting, because it was never inserted
+or every copy has already left, only increments the generation and gives no
+release. There is no modify command. The host changes an order by a cancel
+followed by an insert of the same handle, and the new copy is live because it
+takes the generation left by the cancel. A release given before the cancel
+stands. Each side has its own 2,048 handles and generations, so handle h on
+the rise side and handle h on the fall side never interact.
+
+The port takes at most one command a cycle. ``cmd_ready`` is high only while
+every lane, bound or not, has credit for a command (section 7.1), so one lane
+whose command queues are full holds back the commands of every lane.
+
 3.2 Price event
 ---------------
 
-A price event is taken in every cycle in which ``evt_valid`` is high.
+A price event is taken in every cycle in which ``evt_valid`` is high,
+whatever the state of ``cmd_ready``.
 
 ==========  =====  =========================================================
 bits        name   meaning
@@ -136,7 +153,9 @@ bits        name   meaning
 ==========  =====  =========================================================
 
 An event whose contract matches no bound lane is discarded and counted
-(register ``T10``).
+(register ``T10``). An event that reaches a bound, enabled and ready lane is
+never lost. Events that reach a side while it is still applying earlier ones
+are combined, which gives the same releases as applying them one by one.
 
 3.3 Release
 -----------
@@ -163,7 +182,12 @@ A live release (status 0) is the trigger of a resting order. A drop notice
 (status 1) is a copy of a cancelled order leaving the heap, either popped with
 a stale generation or removed by the scrub. The host counts a handle as free
 of old copies when every copy that it inserted before the last cancel has come
-back as a release or a drop notice.
+back as a release or a drop notice. A refusal carries the side, handle and
+offset of the refused insert.
+
+Once ``rel_valid`` is high it stays high, with ``rel_data`` unchanged, until
+the transfer. ``rel_ready`` may be held low for any number of cycles, and no
+release is lost (section 4.3).
 
 The lane's ``rel_data`` is bits 60:0 of this format. The top adds the lane
 number.
@@ -183,6 +207,18 @@ Each lane has a base price (register ``L1``). The offset of a trigger is its
 price minus the base price, taken modulo 2\ :sup:`32`. An insert whose offset
 is 2\ :sup:`20` or more is refused with a release of status 3.
 
+The lane turns an insert's trigger into an offset, and compares an event's
+price with its resting triggers, using the base price of the cycle in which
+the command or event reaches it. Offsets already stored or queued are not
+changed by a later write of ``L1``, so such a write moves the trigger of every
+order already in the lane by the change. The base price is therefore written
+at session open, before the lane is enabled (section 5.4).
+
+A command or event that reaches a lane that is disabled (``L0`` bit 0 clear),
+or a lane that is still clearing its memories after reset, is discarded there.
+It is counted in none of ``T9``, ``T10`` and ``L6``, and a discarded insert
+gives no release.
+
 4.2 Ordering
 ------------
 
@@ -194,9 +230,10 @@ before the next.
 
 * An insert stores its order on the given side with the handle's current
   generation and the next sequence of that side. An insert into a side that
-  holds 341 orders is refused (status 2), and one whose trigger is outside
-  the band is refused with status 3, which takes precedence. The sequence
-  counter advances only for an order that is stored.
+  holds 341 copies, stale ones included, is refused (status 2), and one whose
+  trigger is outside the band is refused with status 3, which takes
+  precedence. The sequence counter advances only for an order that is
+  stored.
 * A cancel increments the handle's generation on the given side, modulo 16.
 * A price event at price P triggers every order resting at that moment on the
   rise side whose trigger is at most P, and every order on the fall side whose
@@ -206,10 +243,17 @@ before the next.
 
 Within one side and one event, releases leave in key order: lower trigger
 first on the rise side, higher trigger first on the fall side, and in
-sequence order at one price. Releases of one side leave in the order of the
-events that triggered them. The order between the two sides, and between
-lanes, is free. Scrub notices (section 4.4) and refusals of one side leave in
-order with that side's releases, as the reference behaviour places them.
+sequence order at one price. A trigger equal to the event price is reached on
+either side. Releases of one side leave in the order of the events that
+triggered them, and refusals of one side leave in order with that side's
+releases, as the reference behaviour places them. Drop notices may leave
+ahead of their place (section 4.4).
+
+One event can trigger both sides of a lane, for example a rise order at or
+below P together with a fall order at or above P. Both sides then release,
+each in its own order. The interleaving of the two sides, and of the lanes
+(section 4.8), is free, and a checker must accept any interleaving that keeps
+the order of each side.
 
 An event price below the band (offset negative, read as P below the base
 price) cannot reach any rise order and is ignored by the rise side. It reaches
@@ -224,27 +268,58 @@ Where two requests meet on one handle or resource, the outcome is as below.
 ===============================  ============================================
 case                             outcome
 ===============================  ============================================
-cancel and a pop of the same     decided by acceptance order: an event
-handle                           accepted before the cancel releases the
-                                 order live; a cancel accepted before the
-                                 event turns it into a drop notice
-cancel and an insert of the      acceptance order; an insert after a cancel
-same handle                      stores the new generation and is live
-cancel and the scrub             a cancel only makes copies stale; the scrub
+two commands in one cycle        cannot occur, because each port takes one
+                                 command a cycle. Commands to one handle and
+                                 side take effect in acceptance order, however
+                                 close together.
+command and event in one cycle   the command takes effect first
+cancel and pop of one handle     decided by acceptance order. An event
+                                 accepted before the cancel releases the
+                                 order live, and a cancel accepted before the
+                                 event turns it into a drop notice.
+cancel and insert of one handle  decided by acceptance order. An insert after
+                                 the cancel stores the new generation and is
+                                 live, and a copy inserted before it becomes
+                                 stale.
+cancel with no copy resting      the generation is incremented and nothing is
+                                 released (section 3.1)
+modify of an order               there is no such command (section 3.1)
+cancel and the scrub             a cancel only makes copies stale. The scrub
                                  removes a copy only if it is stale when the
                                  removal is decided, so it gives a drop notice
-                                 and never removes a live order
+                                 and never removes a live order.
+stale copy at scrub and pop      exactly one drop notice, from whichever
+                                 removes the copy first
 two inserts of one handle        both copies rest and are released
-                                 independently; one cancel makes both stale
+                                 independently, and one cancel makes both
+                                 stale
+equal triggers on one side       sequence order (section 4.5). Two copies
+                                 with equal sequences, which only a write of
+                                 ``L2`` or ``L3`` can make, leave in either
+                                 order.
+event that triggers both sides   both sides release, and their interleaving
+                                 is free (section 4.2)
 event and queued commands        every command accepted before the event is
                                  applied before the event, and no insert
                                  accepted after it is triggered by it
-full side                        the insert is refused (status 2)
-full release queue               no release is lost; pops, refusals and scrub
-                                 removals wait, and commands wait behind them
-                                 (``cmd_ready`` falls when the queues fill)
+full side                        the insert is refused (status 2). Stale
+                                 copies count until they leave, so section
+                                 4.4 allows either outcome when the side is
+                                 full only because of them.
+full release queue               no release is lost. Pops, refusals and scrub
+                                 removals wait, commands wait behind them
+                                 (``cmd_ready`` falls when the queues fill),
+                                 and events are still taken.
+releases of different lanes      section 4.8
+one handle number on both sides  two unrelated orders (section 3.1)
+one contract bound to two lanes  the lower lane number is used (section 4.1)
 unbound contract                 discarded and counted (``T9``, ``T10``)
+disabled or clearing lane        discarded and counted nowhere (section 4.1)
 trigger outside the band         refused (status 3)
+register write during traffic    section 5.4
+register read while it changes   section 5.4
+second ring request              section 5.1
+reset during traffic             section 6
 sequence window                  section 4.5
 sixteenth cancel                 section 4.6
 ===============================  ============================================
@@ -256,8 +331,22 @@ Cancelled copies stay in the heap until they are popped or scrubbed. When a
 side has no command waiting and no order crossed, the lane walks the side's
 slots, finds copies whose generation is stale and removes them, each with a
 drop notice. The scrub never delays a command or a triggered order by more
-than two cycles. The host cannot predict when a scrub notice appears, only
-that it precedes the copy's pop.
+than two cycles. Each removal needs a place in the release queue, so the
+scrub also waits while that queue is full.
+
+The host cannot predict when a scrub notice appears, only that it precedes
+the copy's pop. A stale copy leaves exactly once, as a drop notice from either
+the scrub or its pop. A checker must accept a drop notice for a stale copy at
+any time after the cancel that made it stale was accepted, and no later than
+the first live release or refusal of the side that the reference behaviour
+places after the copy's pop. Drop notices of one side may therefore leave in
+any order among themselves, while every live release and refusal keeps its
+place.
+
+A removal also frees the copy's slot. An insert that meets a side whose 341
+copies include stale ones may therefore be stored or refused (status 2), and
+a checker must accept either and follow it, since only a stored insert takes
+a sequence. An insert that meets fewer than 341 copies is always stored.
 
 4.5 Sequence window
 -------------------
@@ -290,6 +379,23 @@ lane's release queue is empty and ``rel_ready`` is high. At the top, commands
 and events reach a lane exactly two cycles after they are taken, and the
 release merge adds three cycles when no other lane competes.
 
+4.8 Release merge
+-----------------
+
+The release merge is a tree of registered two-input nodes. It joins lanes 0
+and 1, 2 and 3, 4 and 5, and 6 and 7, then the pairs, and then the two
+halves. Each node holds one release in its output register and one in a skid
+register for each input, so a lane's releases keep their order and none is
+lost or duplicated while ``rel_ready`` is low. When both inputs of a node
+offer a release, the node takes the input that it did not take last. After a
+core reset each node first takes its lower-numbered input.
+
+Beyond this rule the order between lanes is free. A checker must accept any
+interleaving of the lanes' releases that keeps each lane's own order. It may
+also require that, while a lane holds its ``rel_valid`` high, at most seven
+releases of other lanes leave the top between two releases of that lane,
+which follows from the rule above.
+
 5 Ring and registers
 ====================
 
@@ -298,18 +404,26 @@ release merge adds three cycles when no other lane competes.
 
 The ring carries 16-bit words on ``ring_clk``. A request frame is three words
 on consecutive cycles with ``ring_in_valid`` high. A reply frame has the same
-shape on ``ring_out``. The host sends a request only after the reply to its
-previous request has come back. A request that arrives before that reply is
-discarded and sets the overrun flag of the next reply.
+shape on ``ring_out``. If ``ring_in_valid`` falls before the third word,
+the words are ignored and no reply follows. A fourth word in a row with
+``ring_in_valid`` high starts a new request.
+
+The host sends a request only after the reply to its previous request has
+come back, and the first word of the next request may be presented in the
+same cycle as the last word of that reply. A request that arrives earlier is
+discarded whole. It gets no reply, is not applied and sets the overrun flag
+(bit 4) of a later reply. The flag of a reply covers every request discarded
+since the previous reply whose last word came before the reply's first word,
+and a request discarded while a reply is leaving is flagged in the next one.
 
 =====  ========  =============================================================
 word   bits      request
 =====  ========  =============================================================
 0      15        1 write, 0 read
-0      14        0
+0      14        0 (ignored)
 0      13:10     target: 0 to 7 lane, 8 top registers
 0      9:5       register address
-0      4:0       0
+0      4:0       0 (ignored)
 1      15:0      write data 31:16 (any value for a read)
 2      15:0      write data 15:0
 =====  ========  =============================================================
@@ -323,14 +437,15 @@ word   bits      reply
 0      13:5      copy of the request
 0      4         overrun: a request was discarded since the last reply
 0      3:0       0
-1      15:0      read data 31:16 (write data for a write; 0 on error)
+1      15:0      read data 31:16 (write data for a write, 0 on error)
 2      15:0      read data 15:0
 =====  ========  =============================================================
 
 The reply follows the request's last word after a latency that depends on
 the core access. A write to a read-only register is ignored and gives no
 error. A reset of the ring domain discards any request in progress without a
-reply.
+reply. A write caught this way may or may not have been applied, so the host
+reads the register back after the reset.
 
 5.2 Lane registers
 ------------------
@@ -341,13 +456,12 @@ Counters are 32 bits and wrap.
 =====  ====================  ====  =============================================
 addr   name                  type  contents
 =====  ====================  ====  =============================================
-L0     control               rw    bit 0 enable; commands and events reach a
-                                   disabled lane's heaps only when it is enabled
+L0     control               rw    bit 0 enable (section 4.1)
 L1     base price            rw    32-bit base price in ticks
 L2     rise sequence         rw    next sequence of the rise side, 24 bits
 L3     fall sequence         rw    next sequence of the fall side, 24 bits
-L4     rise occupancy        ro    orders resting on the rise side, 11 bits
-L5     fall occupancy        ro    orders resting on the fall side, 11 bits
+L4     rise occupancy        ro    copies resting on the rise side, 11 bits
+L5     fall occupancy        ro    copies resting on the fall side, 11 bits
 L6     commands              ro    commands accepted
 L7     releases              ro    live releases given
 L8     drop notices          ro    drop notices given
@@ -357,11 +471,18 @@ L10    errors                w1c   bit 0 command overflow (a command arrived
 L11    status                ro    bit 0 ready (memories cleared after reset)
 =====  ====================  ====  =============================================
 
-Commands and events that reach a disabled lane are discarded. A disabled lane
-still takes commands under the credit rule and counts none of them in ``L6``.
-``L6`` counts commands that enter a queue, and ``L7`` to ``L9`` count
-releases as they leave the lane. Writing the
-sequence registers while orders rest is allowed and is meant for tests.
+Writes to read-only or unlisted addresses are ignored. Bits that are not
+listed read 0 and are ignored on write, so ``L0`` keeps only bit 0 and ``L2``
+and ``L3`` keep bits 23:0. Writing 1 to bit 0 of ``L10`` clears it, and
+writing 0 has no effect.
+
+A disabled lane still takes commands under the credit rule and discards them
+(section 4.1). ``L4`` and ``L5`` count every copy in the heap, stale ones
+included. ``L6`` counts commands that enter a queue, cancels and refused
+inserts included. ``L7`` to ``L9`` count releases as they leave the lane, so
+a release still inside the top's merge is already counted, and ``L9`` counts
+both kinds of refusal. Writing the sequence registers while orders rest is
+allowed and is meant for tests.
 
 5.3 Top registers
 -----------------
@@ -377,6 +498,49 @@ T8     lanes ready           ro    bit k is set once lane k's ``cmd_ready`` has
 T9     discarded commands    ro    commands discarded at the top
 T10    discarded events      ro    events discarded at the top
 =====  ====================  ====  =============================================
+
+Unlisted addresses (11 to 31) read 0. Writes to them and to ``T8`` to ``T10``
+are ignored, and bits that are not listed read 0 and are ignored on write.
+``T9`` and ``T10`` are 32 bits and wrap.
+
+5.4 Register access during traffic
+----------------------------------
+
+A ring access reaches its register in one core cycle, between the last word
+of its request and the first word of its reply. Commands and events meet that
+cycle in the order in which the top takes them, so there is one switch point
+in that order, with the old value before it and the new value after it. A
+checker that cannot tell where the cycle falls must accept any single switch
+point inside that window. Only one ring access is in progress at a time, so
+two accesses never meet on one register. A register can still meet the
+design's own updates, with the outcomes below.
+
+=================  ===========================================================
+register           outcome
+=================  ===========================================================
+``T0``-``T7``      a command or event is steered by the entry as it stands in
+                   the cycle in which it is taken. Orders already in a lane
+                   stay there when the lane is rebound and are then reached
+                   by events of its new contract.
+``L0``             the new enable decides for every command and event that
+                   reaches the lane after the switch. Clearing it does not
+                   empty the lane. Commands and events that reached it
+                   before the switch are still applied in full and the scrub
+                   goes on, but no later event triggers a resting order
+                   until the lane is enabled again.
+``L1``             the new base price is used for every command and event
+                   that reaches the lane after the switch (section 4.1)
+``L2``, ``L3``     the written value is the sequence of the first insert
+                   stored on that side after the switch, and later inserts
+                   count on from it. An insert stored in the cycle of the
+                   write takes the old value. Resting copies keep their
+                   sequences.
+``L10``            an overflow in the cycle of a clear wins, so the bit stays
+                   set
+read-only          a read returns the value of one cycle inside the window,
+                   with both halves taken in that cycle, so a counter never
+                   tears
+=================  ===========================================================
 
 6 Reset
 =======
@@ -400,22 +564,28 @@ until every lane has cleared its memories (about 260 core cycles after
 ``core_rst_n`` rises, shown by ``T8``), ``rel_valid`` is low, events are
 ignored, ``feed_in_tready`` and ``feed_out_tvalid`` are low, and
 ``ring_out_valid`` is low. A core reset empties every heap, clears the
-generations to 0, the sequence counters to 0, every lane register and the
-binding table. A reset of one domain alone leaves the others running. Because
-both halves of the ring handshake are held in reset while either reset is
-asserted, a ring access caught by a core reset, or arriving while the core
-domain is in reset, gets a reply with the error bit set and is not applied. A
-ring reset alone leaves the lanes and the binding table as they are. The ring
-port stays in reset for the first two ``ring_clk`` edges at which
-``ring_rst_n`` is high, ignores words presented at those edges, and takes a
-request whose first word is presented at the third edge or later. A stream
-reset alone affects nothing but the stream.
+generations to 0, the sequence counters to 0, every lane register, the
+binding table and ``T8`` to ``T10``. Commands, events and releases inside the
+block when the reset is applied are lost, and every resting order is gone
+without a release. While the lanes clear their memories the registers can be
+read and written, and ``L11`` and ``T8`` show when each lane is ready.
+
+A reset of one domain alone leaves the others running. Because both halves of
+the ring handshake are held in reset while either reset is asserted, a ring
+access caught by a core reset, or arriving while the core domain is in reset,
+gets a reply with the error bit set and is not applied. A ring reset alone
+leaves the lanes and the binding table as they are. The ring port stays in
+reset for the first two ``ring_clk`` edges at which ``ring_rst_n`` is high,
+ignores words presented at those edges, and takes a request whose first word
+is presented at the third edge or later. A stream reset alone affects nothing
+but the stream.
 
 7 Lane ports
 ============
 
 The lane's ports are below. Its command and event ports carry the fields that
 a lane uses. All are on ``core_clk``, and ``core_rst_n`` is synchronous.
+The lane's releases follow the rules of section 3.3.
 
 ===============  ===  =====  ===================================================
 port             dir  width  function
@@ -449,8 +619,10 @@ eight-entry command queue. ``cmd_ready`` is high while each queue has at least
 four free entries, and stays low after reset until the lane has cleared its
 memories. A sender may present a command in cycle c only if
 ``cmd_ready`` was high in cycle c - 3. A command that finds its queue full
-is lost and sets bit 0 of ``L10``. Commands with op 0 or 3 are ignored.
-A command and an event presented in the same cycle take effect command first.
+is lost and sets bit 0 of ``L10``. Commands with op 0 or 3 are ignored and
+take no queue entry. Commands and events presented while the lane clears its
+memories are discarded without setting ``L10``. A command and an event
+presented in the same cycle take effect command first.
 
 7.2 Configuration chain
 -----------------------
@@ -466,8 +638,8 @@ word   bits      chain frame
 =====  ========  =============================================================
 0      15        1 write, 0 read
 0      14        done, set by the lane that served the frame
-0      13:10     hop count; a lane serves a frame whose count is 0 and not
-                 done, and decrements the count of every other frame not done
+0      13:10     hop count. A lane serves a frame whose count is 0 and not
+                 done, and decrements the count of every other frame not done.
 0      9:5       register address
 0      4:0       0
 1      15:0      data 31:16 (read data after a read)
@@ -476,3 +648,11 @@ word   bits      chain frame
 
 Frames are sent with at least one idle cycle between them. A lane in reset
 passes nothing on.
+
+A lane serves a write frame by writing the register when the third word
+arrives, and the frame goes on with its data unchanged. It serves a read frame
+by putting the register in place of the two data words, both halves taken in
+the cycle of the second word. A frame cut short writes nothing, and a frame
+marked done passes unchanged. The ring controller sends a frame only for an
+accepted ring request and waits for it to return, so only one frame is on the
+chain at a time.
