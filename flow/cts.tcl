@@ -95,10 +95,11 @@ foreach iterm $memory_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Long clock nets
 # ----------------------------------------------------------------------------
 
 load_tree_constraints -placement
+repair_clock_nets -max_wire_length $cts(max_wire)
 
 # ----------------------------------------------------------------------------
 # Clock slew
@@ -131,6 +132,10 @@ foreach buffer [get_cells -quiet clkbuf*] {
   }
 }
 puts "cts: $resized tree buffers resized for clock slew"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 
 # Repair runs with the scan enable free, so that the shift paths between
 # neighbouring flops get their hold delay too.

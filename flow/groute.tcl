@@ -35,7 +35,7 @@ global_route -congestion_iterations $route(congestion_iterations) -congestion_re
 foreach round {first second} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $route(slew_margin)
   unset_case_analysis [get_ports $design(scan_enable)]
   repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
   repair_hold $route(hold_margin)

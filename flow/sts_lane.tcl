@@ -41,6 +41,10 @@ set cts(stronger_buffers)  {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7
 # The estimate at the tree fell short of the routed clock slew by up to a
 # quarter on gated leaves (55 against 72 ps at SS, run 10).
 set cts(max_slew)          50
+# Two level-3 row clock branches of about 85 um from a level-2 buffer to its
+# leaf buffers read 96 and 98 ps routed at SS where the tree's estimate gave
+# under 50 (run 13), so long clock nets are split.
+set cts(max_wire)          50
 set cts(setup_margin)      20
 set cts(hold_margin)       10
 
@@ -52,5 +56,9 @@ set route(adjustment)             0.25
 set route(congestion_iterations)  30
 set route(setup_margin)           15
 set route(hold_margin)            10
+# A 47-load net of 50 um read 395 ps of slew routed against under 320 at
+# global route (run 13): the fitted layer values leave out via resistance,
+# which such nets gather at every pin.
+set route(slew_margin)            25
 set route(clock_slew)             64
 set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
