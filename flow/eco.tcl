@@ -223,6 +223,84 @@ dict for {name entry} $drivers {
 set slew_swaps [expr {[dict size $swapped] - $setup_swaps}]
 
 # ----------------------------------------------------------------------------
+# Hold repair by threshold swaps
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction read a scan input's hold at FF 1.3 ps below the
+# route stage's (run 13), so every endpoint is brought to hold_target. A data
+# cell on the path moves to RVT, which is slower, when that raises the
+# endpoint's hold slack and the cell keeps the setup margin. Of the cells on
+# the path, the one with the most setup slack goes first.
+proc setup_slack {cell} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set value [get_property $pin slack_max]
+    if {$value ne "" && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+set hold_target 3
+set hold_swaps  0
+for {set step 0} {$step < 200} {incr step} {
+  set ends [find_timing_paths -path_delay min -group_path_count 50 \
+    -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
+  set candidates {}
+  foreach path_end $ends {
+    set cells {}
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_cells -of_objects $pin]
+      }
+    }
+    lappend candidates [list [get_property $path_end endpoint] [get_property $path_end slack] $cells]
+  }
+
+  # Path ends do not outlive the slack queries below, so they are read first
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate endpoint slack cells
+    set best -1e9
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $tried $name] || [flavour_twin $cell R] eq ""
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [get_property $cell ref_name]]
+          || [regexp {^(clkbuf|clkload|delaybuf)} [get_property $cell name]]} {
+        continue
+      }
+      set cell_slack [setup_slack $cell]
+      if {$cell_slack > $best} {
+        set best   $cell_slack
+        set chosen $cell
+      }
+    }
+    if {$chosen ne ""} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+
+  set name     [get_full_name $chosen]
+  set original [get_property $chosen ref_name]
+  dict set tried $name 1
+  replace_cell $chosen [flavour_twin $chosen R]
+  if {[get_property $endpoint slack_min] <= $slack || [setup_slack $chosen] < $route(setup_margin)} {
+    swap_cell $chosen $original
+  } else {
+    dict set swapped $name [list $chosen $original]
+    incr hold_swaps
+  }
+}
+set hold_pins [llength [find_timing_paths -path_delay min -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0]]
+puts "eco: $hold_swaps swaps for hold, $hold_pins endpoints left under 0"
+
+# ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
 
@@ -260,8 +338,8 @@ foreach buffer [get_cells -quiet clkbuf*] {
   }
   puts [format "eco: %s %.1f ps at its sinks, %.1f ps as SLVT" [get_full_name $buffer] $slew $after]
 }
-set clock_swaps [expr {[dict size $swapped] - $setup_swaps - $slew_swaps}]
-puts "eco: $setup_swaps swaps for setup, $slew_swaps for slew, $clock_swaps for clock slew"
+set clock_swaps [expr {[dict size $swapped] - $setup_swaps - $slew_swaps - $hold_swaps}]
+puts "eco: $setup_swaps swaps for setup, $slew_swaps for slew, $hold_swaps for hold, $clock_swaps for clock slew"
 
 # ----------------------------------------------------------------------------
 # Wire check
