@@ -16,7 +16,7 @@ ci: ci-function lane-check-setup lane-check-floorplan check-faults ci-early
 
 ci-function:
 	signoff run signoff/sts_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/lane_function
-	signoff run signoff/sts_top.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_DIR)/top_function
+	signoff run signoff/sts_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/top_function
 
 # ----------------------------------------------------------------------------
 # Placed lane against constraints, floorplan and scan targets

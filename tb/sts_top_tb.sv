@@ -2448,28 +2448,126 @@ module sts_top_tb;
   // Run selection
   // ==========================================================================
 
+  // Each test runs in its own process. Verilator inlines every timed task
+  // into the process that calls it, and one process holding all twelve tests
+  // compiled as a single function of about 10 MB in seven minutes.
+  bit selected = 1'b0;
+
+  task automatic end_test();
+    if (pending_releases() != 0)
+      fail($sformatf("%0d releases still expected at the end", pending_releases()));
+    finish_run();
+  endtask
+
   initial begin
     #0.01;
     void'($urandom(seed));
     note($sformatf("test %s seed %0d core period %0.3f ns", test, seed, core_ns));
+    selected = 1'b1;
     case (test)
-      "workload":     test_workload();
-      "routing":      test_routing();
-      "order":        test_order();
-      "discard":      test_discard();
-      "backpressure": test_backpressure();
-      "stream":       test_stream();
-      "ring":         test_ring();
-      "reset_core":   test_reset_core();
-      "reset_ring":   test_reset_ring();
-      "sweep_core":   test_sweep_core();
-      "sweep_ring":   test_sweep_ring();
-      "reset_both":   test_reset_both();
-      default:        fail({"unknown test ", test});
+      "workload", "routing", "order", "discard", "backpressure", "stream", "ring",
+      "reset_core", "reset_ring", "sweep_core", "sweep_ring", "reset_both": ;
+      default: begin
+        fail({"unknown test ", test});
+        end_test();
+      end
     endcase
-    if (pending_releases() != 0)
-      fail($sformatf("%0d releases still expected at the end", pending_releases()));
-    finish_run();
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "routing") begin
+      test_routing();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "order") begin
+      test_order();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "discard") begin
+      test_discard();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "backpressure") begin
+      test_backpressure();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "stream") begin
+      test_stream();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "ring") begin
+      test_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_core") begin
+      test_reset_core();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_ring") begin
+      test_reset_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "sweep_core") begin
+      test_sweep_core();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "sweep_ring") begin
+      test_sweep_ring();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_both") begin
+      test_reset_both();
+      end_test();
+    end
   end
 
 endmodule
