@@ -175,7 +175,7 @@ item                                              ps
 ================================================  =======
 period                                            1,111
 setup uncertainty, 3%                             34
-memory clock to output, 218 + 10%                240
+memory clock to output, 218 + 10%                 240
 memory setup, 50 + 10%                            55
 clock skew and OCV on launch and capture clocks   40
 left for wires, forwarding and select             742
@@ -298,20 +298,26 @@ with margin.
 3.1 Lane
 --------
 
-The lane's core follows from 53% utilization, counted as standard-cell area
-plus macro area over core area on the scan netlist at floorplan, and an
-aspect of 1.4. The figures below come from the lane's floorplan run with five
-heap levels.
+The lane's core was derived at run 08 from 53% utilization, counted as
+standard-cell area plus macro area over core area on the scan netlist at
+floorplan, and an aspect of 1.4. Since then the core is fixed in the lane's
+floorplan settings, and the floorplan stops if the utilization rises above
+56%, so an RTL change that grows the netlist cannot grow the outline. The
+table gives the derivation and the figures of run 13, whose netlist has
+46,691 synthesized cells.
 
-===============================  ==============
-item                             value
-===============================  ==============
-macro area, six macros           6,926.6 um2
-standard-cell area, scan netlist 6,371.8 um2
-core area at 53%                 25,091 um2
-core, 1.4 : 1                    187.4 x 133.9 um
-die, core inset by two rows      188.5 x 135.0 um
-===============================  ==============
+================================  ================  ====================
+item                              run 08            run 13
+================================  ================  ====================
+macro area, six macros            6,926.6 um2       6,926.6 um2
+standard-cell area, scan netlist  6,371.8 um2       6,420.0 um2
+core area                         25,091 um2        25,101 um2
+utilization at floorplan          53.0%             53.2%
+core                              187.4 x 133.9 um  187.434 x 133.920 um
+die, core inset by two rows       188.5 x 135.0 um  188.514 x 135.000 um
+================================  ================  ====================
+
+The die of 25,449 um2 lies within the specification's outline of 25,450 um2.
 
 The rise side sits in the west half and the fall side in the east half as
 mirror images. In each half the level-3 and level-4 macros face each other
@@ -329,40 +335,160 @@ tracks, and flush with the core edge where a row beside them would be under
 
 The top places the eight lanes at R0 in two rows of four, ``u_lane0`` to
 ``u_lane3`` in the north row from west to east and ``u_lane4`` to
-``u_lane7`` in the south row, with 12 um channels between and around them.
-The die is therefore 5 x 12 um plus four lane widths by 3 x 12 um plus two
-lane heights, 813.3 x 305.7 um with the lane above. Over a lane the top routes
-only on M7, so every east-west wire of the top runs in the north (N), centre
-(C) or south (S) channel. The stream's bits are split over N, C and S by
-their free tracks, about 141, 201 and 237 bits with the control in C, and its
-two ranks stand in the north-south channels between columns 0 and 1 and
-between columns 2 and 3. Commands and events enter at the north edge centre,
-and the root of the release merge drives the south edge centre. The ring
-controller stands in the west channel.
+``u_lane7`` in the south row, with channels between and around them. Lane
+origins are snapped to 0.576 um in x (the M3, M5 and M7 pitches) and 0.192
+um in y (the M4 and M6 pitches), so that the lanes' pins stay on the top's
+tracks. The outline follows as below.
+
+=====================  ==========================================  ==========
+item                   derivation                                  value
+=====================  ==========================================  ==========
+north-south channel    lane pitch less lane width, at most 12 um   11.934 um
+east-west channel      lane pitch less lane height, at most 12 um  11.880 um
+die width              5 channels and 4 lanes                      813.312 um
+die height             3 channels and 2 lanes                      305.664 um
+die area               within the outline of 248,601 um2           248,601 um2
+=====================  ==========================================  ==========
+
+Over a lane the top routes only on M7, which runs north to south, so every
+east-west wire of the top runs in the north (N), centre (C) or south (S)
+channel on M2, M4 and M6. The track budget of one east-west channel of
+11.88 um is below. The M2 rails of the 22 rows take one track each, and the
+global router holds back 25% of M2 and 15% of M4 and M6 as its reserve.
+
+=====  ========  ======  ============  ===============
+layer  pitch     tracks  less rails    less reserve
+=====  ========  ======  ============  ===============
+M2     0.039 um  304     282           211
+M4     0.048 um  247     247           210
+M6     0.064 um  185     185           157
+total                                  578
+=====  ========  ======  ============  ===============
+
+The stream's 577 bits are split 178 in N, 199 with the control in C and 200
+in S. Beside the stream, N carries the commands and events to the north
+row of lanes, C carries the north row's releases and the south row's
+commands and events, and S carries the south row's releases and the merge
+to the south edge. Each bit of the stream enters its rank's register at the crossing of its
+channel with the rank's north-south channel and leaves it there, so the two
+crossings of a channel carry the stream's bits twice over a few microns.
+Global route of run 15 reached a mean use of 77 to 78% on M2 in N and S,
+and 116 to 131% at the crossings, where every overflowing gcell lies (runs
+record 12). The budget is therefore met along the channels but not at the
+crossings, and finding R8 stays open.
+
+The ranks stand in the north-south channels between columns 0 and 1 and
+between columns 2 and 3. Commands and events enter at the north edge
+centre, and the root of the release merge drives the south edge centre. The
+ring controller stands in the west channel.
 
 4 Clocks and test
 =================
 
-The lane's ``core_clk`` enters at its north edge centre. Its tree is built on
-the registers with the macro clock pins disconnected, and the macros are then
-hung on the register tree, so that they are clocked with the registers that
-they talk to. The top's ``core_clk`` tree reaches the lanes' clock pins and the
-top's registers and is balanced against the insertion delay of the lane's
-timing view. ``feed_clk`` drives only the two stream ranks and ``ring_clk``
-only the ring port.
+4.1 Lane
+--------
+
+The lane's ``core_clk`` enters at its north edge centre. Its tree is built
+on the registers with the macro clock pins disconnected, and the macros are
+then hung on the nearest leaf of the register tree, so that they are
+clocked with the registers that they talk to. Tree buffers whose sinks see
+more than 50 ps at SS take the next stronger buffer, and clock nets longer
+than 50 um are split, because the estimate at the tree fell short of the
+routed clock slew (runs records 10 and 13). Run 13 routed to an insertion of
+268 to 398 ps at SS (mean at the port registers 331 ps), port skew 22.7 ps
+and clock slew 40.6 ps at TT.
+
+4.2 Top
+-------
+
+The top's ``core_clk`` is a trunk of BUFx12 repeaters, at most 90 um apart
+on the channels' centre lines, from the port on the north edge to the
+crossings of the north-south channels with N, C and S. From there a leaf
+runs above each lane column, and each register region (a channel segment
+beside one lane column, or one clock gate) gets a tap of its own, below
+which the tree builder builds the tree. Each lane's clock pin has a driver
+just outside it. Delay stages of about 24 ps at SS then balance the taps
+and lane drivers to one target, which is set so that the lanes' internal
+registers and the top's registers are clocked together:
+
+* top register taps at the latest tap's arrival, T
+* lane clock pins at T less the lane's insertion delay, taken from its SS
+  timing view midway between its shortest and longest branch (280.8 ps on
+  the views of run 13)
+
+``feed_clk`` runs from the west edge along C to a tap at each stream rank
+and at each of the ranks' clock gates, and ``ring_clk`` drives only the ring
+port with a stock tree. The targets are port registers within 5% of the
+period of their mean at every corner (55.6 ps for ``core_clk`` and 62.1 ps
+for ``feed_clk``) and a clock slew of at most 60 ps at TT. Global route of
+run 15 gave the figures below at SS.
+
+===========  ==========  ===========  ==========  =====================
+clock        registers   mean (ps)    spread      lane clock pins (ps)
+===========  ==========  ===========  ==========  =====================
+core_clk     2,398       831.3        +34.6       541 to 553
+feed_clk     2,316       712.9        +50.6       \-
+ring_clk     75          122.0        +15.0       \-
+===========  ==========  ===========  ==========  =====================
+
+The top's registers are clocked about 830 ps after the port, 75% of the
+period, so the 5% OCV derate acts on a long clock path. The common part of
+the trunk is taken back by the reconvergence credit.
+
+4.3 Test
+--------
 
 Every flop maps to a cell with a scan twin and is replaced by its twin after
 floorplan. Chains are stitched by location after global placement, one clock
-domain a chain and never ending on a synchronizer's first stage. The lane has
-four chains. In shift mode every clock runs at 10 ns.
+domain a chain and never ending on a synchronizer's first stage, and each
+chain of the top ends at the flop nearest its ``scan_out`` port. The lane
+has four chains. In shift mode every clock runs at 10 ns.
 
 5 Power
 =======
 
 The block has ``VDD`` and ``VSS`` only. The lane has M1 and M2 rails,
 vertical M5 and horizontal M6 straps, and its M6 straps are its supply pins.
-M5 straps over each macro join the macro's M4 supply pins. The top adds M7
-stubs to the lanes' M6 pins and horizontal M8 and vertical M9 straps over the
-die. The static IR-drop budget of 2.5% of the supply on each rail is shared as
-0.8% inside the lane and 1.7% at the top, because the drops add. Each
+M5 straps over each macro join the macro's M4 supply pins. The static
+IR-drop budget of 2.5% of the supply on each rail is shared as 0.8% inside
+the lane and 1.7% at the top, because the drops add. Each
 ``fakeram7_64x256`` counts 3.5 mW and each ``fakeram7_256x32`` 1.5 mW.
+
+Run 13's lane draws 40.06 mW at SS on the sustained workload, 32.6 mW of it
+in its six macros, and drops 0.38% on VDD and 0.39% on VSS from its own M6
+pins, within its 0.8%.
+
+At the top each lane counts its own run's power, so the eight lanes draw
+about 320 mW. The grid is sized for that current:
+
+* M7 stubs of 0.544 um, ten to a lane pitch, join the lanes' M6 pins.
+* M8 straps of 2 um stand in pairs every 6.24 um, since M8 takes at most
+  2 um a strap.
+* Each rail's M9 is a group of three 2 um straps on the bump sites at
+  x = 10 + 50k um (VSS) and 35 + 50k um (VDD), so that a bump feeds its
+  group directly.
+
+The specification does not yet hold a derivation of the top's drop from
+these sizes. The top's sign-off figure is given in the README with its run.
+
+6 Stage margins
+===============
+
+Each stage's setup WNS at SS must lie within a recorded margin of the
+extracted WNS of the same run, because a later stage only sees what the
+estimate gave it. The margins are kept with their basis in the flow's
+margin settings, and ``make lane-stage-margins`` and ``top-stage-margins``
+check them.
+
+============  ======  =======================  ====================
+stage         margin  what the estimate lacks  gap on run 13 (lane)
+============  ======  =======================  ====================
+placement     60 ps   propagated clocks        11.2 ps
+clock tree    35 ps   the routed wires         12.4 ps
+global route  15 ps   detours and RC error     0.0 ps
+============  ======  =======================  ====================
+
+On run 13 the lane's stages read +26.3, +2.7 and +15.1 ps against +15.1 ps
+after the ECO. Before the ECO the extracted WNS was -42.0 ps, because the
+fitted per-layer estimate leaves out via resistance on nets with many pins
+(runs record 13).

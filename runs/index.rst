@@ -26,6 +26,7 @@ this folder.
      - overflow
      - DRC
      - cell area (um2)
+     - cells
    * - lane, 6 levels
      - ``make lane-place``
      - none: working files before 2bfde7b, ``LEVELS`` 6
@@ -36,6 +37,7 @@ this folder.
      - \-
      - \-
      - 7,676
+     - not recorded
    * - lane
      - ``make lane-place``
      - e448d23
@@ -46,6 +48,7 @@ this folder.
      - \-
      - \-
      - 6,402
+     - not recorded
    * - lane
      - ``make lane-cts``
      - e448d23
@@ -56,6 +59,7 @@ this folder.
      - \-
      - \-
      - 7,611
+     - not recorded
    * - lane
      - ``make lane-groute``
      - e448d23
@@ -66,6 +70,7 @@ this folder.
      - 0
      - \-
      - 7,663
+     - not recorded
    * - lane
      - ``make lane-route``
      - e448d23
@@ -76,6 +81,7 @@ this folder.
      - \-
      - about 5,100
      - \-
+     - not recorded
    * - lane
      - ``make lane-route``
      - 9bf0404
@@ -86,6 +92,7 @@ this folder.
      - \-
      - 0 (router)
      - 7,663
+     - not recorded
    * - lane
      - ``make lane-eco``
      - 564d44a
@@ -96,6 +103,7 @@ this folder.
      - \-
      - 0 (router), 145 LVS opens
      - 7,663
+     - not recorded
    * - lane
      - ``signoff run signoff/sts_lane.toml``
      - ccdcfe6
@@ -106,6 +114,7 @@ this folder.
      - \-
      - 0 judged
      - 7,663
+     - not recorded
    * - top
      - ``make top-place``
      - cdac38a
@@ -116,6 +125,7 @@ this folder.
      - \-
      - \-
      - 4,164
+     - not recorded
    * - top
      - ``make top-place``
      - 056c19d
@@ -126,6 +136,7 @@ this folder.
      - \-
      - \-
      - not read
+     - not recorded
    * - top
      - ``make top-place``
      - ad2faae
@@ -136,6 +147,7 @@ this folder.
      - \-
      - \-
      - 3,476
+     - not recorded
    * - top
      - ``make top-cts``
      - 58065be
@@ -146,6 +158,7 @@ this folder.
      - \-
      - \-
      - not read
+     - not recorded
    * - top
      - ``make top-groute``
      - 58065be
@@ -156,6 +169,7 @@ this folder.
      - 1,636
      - \-
      - not read
+     - not recorded
    * - top
      - ``make top-route``, two router iterations
      - 58065be
@@ -166,6 +180,7 @@ this folder.
      - \-
      - 2,805 (router)
      - 4,356
+     - not recorded
    * - top
      - ``signoff run signoff/sts_top.toml``
      - 01d1294
@@ -176,6 +191,7 @@ this folder.
      - \-
      - not judged yet
      - \-
+     - not recorded
    * - lane
      - ``make -j2 signoff THREADS=8``, clean clone
      - 654b8c5 (netlist of 40783fe)
@@ -186,6 +202,7 @@ this folder.
      - 0 at global route
      - 0 (router)
      - 7,561
+     - not recorded
    * - lane
      - ``make lane-eco``, in the same run
      - 654b8c5
@@ -196,6 +213,7 @@ this folder.
      - \-
      - 0 (router)
      - 7,561
+     - not recorded
    * - lane
      - ``signoff run signoff/sts_lane.toml``, in the same run
      - 654b8c5
@@ -206,6 +224,7 @@ this folder.
      - \-
      - 0 judged
      - 7,561
+     - not recorded
    * - top
      - ``make top-groute``, in the same run
      - 654b8c5
@@ -216,6 +235,7 @@ this folder.
      - 886
      - \-
      - 4,402
+     - not recorded
    * - top
      - ``make top-route``, in the same run
      - 654b8c5
@@ -226,6 +246,7 @@ this folder.
      - \-
      - 2,881 (router)
      - 4,402
+     - not recorded
    * - top
      - ``signoff run signoff/sts_top.toml``, in the same run
      - 654b8c5
@@ -236,6 +257,7 @@ this folder.
      - \-
      - 11 of 14 rules broken
      - 4,402
+     - not recorded
    * - top
      - ``make top-groute``, lane views of 9bf0404
      - 9a59660
@@ -246,6 +268,7 @@ this folder.
      - 1,163
      - \-
      - 4,726
+     - not recorded
    * - top
      - ``make top-groute THREADS=4``, lane views of run 10
      - 9a59660
@@ -256,3 +279,103 @@ this folder.
      - 814
      - \-
      - 4,806
+     - not recorded
+   * - top
+     - ``make top-groute THREADS=4``, interim lane views (run 13, global route)
+     - 217492e
+     - global route with repair (run 12)
+     - -48.1
+     - -597
+     - +11.3 / +12.2
+     - 636
+     - \-
+     - 4,580
+     - 25,383 / 30,999 / 31,031 (place / tree / global route)
+   * - top
+     - the same, rank regions spread (fill 0.25, wings 70%)
+     - 217492e with two settings changed
+     - global route with repair (run 12b)
+     - +2.6
+     - 0
+     - +10.4 / +10.0
+     - 1,585
+     - \-
+     - 4,542
+     - 25,666 / 31,155 / 31,222
+   * - lane
+     - ``make lane-final lane-views THREADS=8``
+     - 91f46c2
+     - global route (run 13)
+     - +15.1
+     - 0
+     - +20.3 / +10.0
+     - 0
+     - \-
+     - 7,389
+     - 45,842 / 53,858 / 54,176
+   * - lane
+     - the same run
+     - 91f46c2
+     - detailed route, extracted (run 13)
+     - -42.0
+     - -592
+     - +6.3 / -0.0
+     - \-
+     - 0 (router)
+     - 7,389
+     - 54,176
+   * - lane
+     - the same run
+     - 91f46c2
+     - ECO, 145 threshold swaps (run 13)
+     - +15.1
+     - 0
+     - +6.3 / -0.0
+     - \-
+     - \-
+     - 7,389
+     - 54,176
+   * - lane
+     - ``signoff run signoff/sts_lane.toml`` on run 13
+     - 91f46c2
+     - whole sign-off, FAIL (slack, electrical, clocks row)
+     - +15.1
+     - \-
+     - -1.3 at FF
+     - \-
+     - pass
+     - 7,389
+     - 54,176
+   * - lane
+     - ``make lane-final LANE_DIR=build/lane14 THREADS=8``
+     - 198dc27
+     - global route (run 14)
+     - +15.0
+     - 0
+     - +24.6 / +10.0
+     - 0
+     - \-
+     - 7,329
+     - 45,842 / 53,203 / 53,585
+   * - lane
+     - the same run
+     - 198dc27
+     - detailed route, extracted (run 14)
+     - -12.1
+     - -829
+     - +6.5 / -10.2
+     - \-
+     - 0 (router)
+     - 7,329
+     - 53,585
+   * - top
+     - ``make top-final THREADS=4``, lanes of run 13
+     - 217492e
+     - global route with repair (run 15)
+     - -24.1
+     - -149
+     - +11.0 / +10.1
+     - 1,001 (router total)
+     - \-
+     - 4,612
+     - 25,468 / 31,134 / 31,307
