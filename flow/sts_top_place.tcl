@@ -92,6 +92,9 @@ foreach net [[ord::get_db_block] getNets] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr lane_hops
 }
+# global_connect skips a dont_touch cell, which left 286 supply pins of the
+# hop buffers unconnected in run 15, so they are connected first.
+global_connect
 set_dont_touch [get_cells lane_hop*]
 puts "buffered $lane_hops nets between lanes"
 
