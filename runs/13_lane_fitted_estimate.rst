@@ -119,3 +119,54 @@ overflow and no slew misses.
      - +24.6 / +10.0
      - 53,585
      - 0
+
+The route gave -12.1 ps of setup at SS where run 13 gave -42.0, and the ECO
+(37 setup, 3 slew, 6 hold and 1 clock-slew swaps) brought setup to +15.2 ps.
+Routing changed the clock skew between some neighbouring flops of a chain,
+and three scan hops, with no cell between the two flops, ended under hold at
+FF. A threshold swap cannot reach them, and a variant of the ECO that may
+also swap the launching flop to RVT left the same three (not committed).
+
+Sign-off (``signoff run signoff/sts_lane.toml -j 4``, run 14) gave SIGNOFF
+FAIL:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.005851 ns, u_heap_rise/u_level3.gen_memory.row[215]$_DFF_P_/QN
+                      to u_release/entry[140]$_DFF_P_/SI; 3 of 15865 endpoints miss
+   FAIL  electrical   slew/func/FF: 14 pins over; worst u_heap_fall/_23684_/A2 0.3239 ns (at most 0.32)
+   FAIL  clocks       nothing fails under the pending row sts_lane:clocks: remove the row
+   PASS  clocks       slew/func/TT 40.239 ps (at most 60); port skew 28.5 ps at SS (at most 55.6)
+   PASS  power        40.06 mW on the run test=workload, mode func, corner SS
+   PASS  ir           drop/VDD 0.4173 %, drop/VSS 0.38857 % (at most 0.8)
+   PASS  drc, lvs, routing, equiv, rtl, gatesim, bench, coverage
+   PASS  mutants      26 of 30 caught, control 18 of 20
+
+The project's own checks on run 14: scan shift PASS on all four chains, RC
+correlation PASS (worst C +7.4% on M6, 4,613 nets over 20 um) and stage
+margins PASS (gaps 11.1, 8.2 and 0.2 ps). Both were run by calling their
+scripts on the database, not through make, because the run's build folder
+was moved into ``build/sts_lane`` for sign-off after it was built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup SS (ps)
+     - hold SS / FF (ps)
+     - slew misses (sign-off)
+   * - 14
+     - detailed route (extracted)
+     - -12.1
+     - +6.5 / -10.2
+     - \-
+   * - 14
+     - ECO and sign-off
+     - +15.2
+     - +6.4 / -5.9
+     - 14 at FF
+
+Left open: the three scan hops and the 14 slew pins need cells added to the
+routed lane, by an ECO with incremental routing, which has not been written.
+The four-state reset simulation and flat timing were not run on run 14.

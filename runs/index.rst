@@ -379,3 +379,47 @@ this folder.
      - \-
      - 4,612
      - 25,468 / 31,134 / 31,307
+   * - lane
+     - the same run, ECO
+     - 198dc27
+     - ECO, 47 threshold swaps (run 14)
+     - +15.2
+     - 0
+     - +6.4 / -5.9
+     - \-
+     - \-
+     - 7,329
+     - 53,585
+   * - lane
+     - ``signoff run signoff/sts_lane.toml`` on run 14
+     - 198dc27
+     - whole sign-off, FAIL (slack, electrical, clocks row)
+     - +15.2
+     - \-
+     - -5.9 at FF
+     - \-
+     - pass
+     - 7,329
+     - 53,585
+   * - top
+     - the same run (run 15)
+     - 217492e
+     - detailed route, two iterations
+     - -48.3
+     - -1,315
+     - -8.9 / -18.7
+     - \-
+     - 2,525 (router)
+     - 4,612
+     - 31,307
+   * - top
+     - ``signoff run signoff/sts_top.toml --only ...`` on run 15
+     - 217492e
+     - sign-off without bench, coverage, mutants and gatesim
+     - -49.6
+     - \-
+     - -18.7 at FF
+     - \-
+     - see runs record 14
+     - 4,612
+     - 31,307

@@ -11,16 +11,17 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 
 ![Routed lane](doc/images/sts_lane_final.png)
 
-The routed lane above and the top (`doc/images/sts_top_final.png`) are
-drawn by `flow/image.py` from the final databases of run 10: macros in
+The routed lane above (run 14) and the top (`doc/images/sts_top_final.png`,
+run 15) are drawn by `flow/image.py` from their final databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
 signoff` run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass. The first such run (runs record 10, started at
-3b1baba and continued at 654b8c5 after a missing prerequisite) built both
-levels to GDS and gave SIGNOFF FAIL at both. What is open is listed in
-`signoff/pending` and below.
+project's own checks pass. The latest sign-off runs give SIGNOFF FAIL at the
+lane (run 14, 198dc27), with two checks short by a few picoseconds, and at
+the top (run 15, 217492e), whose channels overflow at the stream ranks and
+whose detailed route was bounded to two iterations. No release has been cut.
+What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -30,61 +31,55 @@ simulation checks (40783fe and 0e350b3, runs record 10).
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement, with the run that produced it (the make target or command, and
-the commit whose files it ran on). Slow corner is SS at 0.63 V and 100 C.
-Timing on paths through an SRAM rests on the memories' typical-only views,
-and every top figure rests on the lane's abstract and timing views (the top's
-power and IR drop count the lanes only by those views), so those figures are
-estimates.
+measurement, with the run that produced it and the commit whose files it ran
+on. Slow corner is SS at 0.63 V and 100 C. Timing on paths through an SRAM
+rests on the memories' typical-only views, and every top figure rests on the
+lane's abstract and timing views, so those figures are estimates. Run 14
+(lane) was built with `make lane-final THREADS=8` in its own build folder and
+signed off with `signoff run signoff/sts_lane.toml -j 4`. Run 15 (top) was
+built with `make top-final THREADS=4` on the lane of run 13 (91f46c2) and
+signed off with `signoff run signoff/sts_top.toml --only ...`, which left out
+bench, coverage, mutants and gatesim.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +5.4 ps at SS, hold +2.5 ps at FF, after 7 threshold swaps on the routed lane; 0 router violations | `make -j2 signoff THREADS=8`, 654b8c5 (run 10) |
-| | | routed before the ECO, flow's own report: WNS -8.0 ps, TNS -39.3 ps (SS); hold +15.3 ps (SS), +2.5 ps (FF) | same run |
-| core clock, top | 900 MHz | sign-off: setup -50.2 ps at SS (and -136.3 ps on scan_out[1]), hold -38.4 ps at SS; no repair after the clock tree, route bounded to two iterations (2,881 router violations). With repair at global route (9a59660): -50.2 ps, hold +10.2 ps (SS) and +8.5 ps (FF), not yet routed | run 10; run 11 |
+| core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.2 ps at SS; hold +6.4 ps at SS and -5.9 ps at FF (3 of 15,865 endpoints, scan hops with no cell between two flops) | run 14, 198dc27 |
+| | | flow: +15.0 ps at global route, -12.1 ps routed before the ECO, +15.2 ps after 47 threshold swaps | run 14 |
+| core clock, top | 900 MHz | sign-off: setup -49.6 ps at SS (75 endpoints, command inputs into the router), hold -18.7 ps at FF; flow: setup -24.1 ps at global route, -48.3 ps routed (TNS -1,315 ps); hold -18.7 ps at FF; 2,525 router violations after two iterations | run 15, 217492e |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
-| lane cells | 26,000 estimated, 52,000 ceiling | 46,303 synthesized (sign-off's count), 59,360 routed; 46,691 synthesized from the RTL of 0e350b3 | run 10 |
-| top cells | 14,000 estimated, 28,000 ceiling | 30,244 routed without repair after the tree; 34,565 at global route with repair, over the ceiling | run 10; run 11 |
+| lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 53,585 routed | run 14 |
+| top cells | 14,000 estimated, same rule | 25,468 placed, 31,134 after the tree, 31,307 routed | run 15 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
-| throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 06; `signoff run signoff/sts_top.toml --only bench`, e13134d |
-| trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 06 |
-| lane outline | rectangle, aspect at most 1.4, 53% | core 187.4 x 133.9 um, aspect 1.40, 53.0%; die 188.5 x 135.0 um | `make lane-floorplan`, run 08 |
-| top outline | long east-west, channels at most 12 um | die 813.3 x 305.7 um, channels 11.9 um | `make top-floorplan`, run 08 |
-| channel use (R8) | about 306 of 437 tracks in each of N, C and S | peak cut at global route: N 100.0%, C 100.0%, S 105.9% (M2), 105.2% (M4), 102.7% (M6); 886 overflowing gcells | run 10 |
-| SLVT share | at most 28% of cells a level | lane 1.8%, top 2.1% | run 05; run 07 |
-| clock tree, top | the project's own | `core_clk` 347 to 1,019 ps at SS, not balanced against the lanes; `feed_clk` 509 to 787 ps; `ring_clk` 97 to 131 ps | run 10 |
-| clock tree, lane | the project's own | insertion 279 to 401 ps, skew 122 ps (SS) | run 10 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane not computed (locked macro power of a macro the lane does not hold); top 1.93% on VDD, over its 1.7%, an estimate, since the lanes count only by their Liberty views | run 10 |
-| RC correlation | C within 8%, R within 12% of OpenRCX | missed on both levels: R +55.6% on M2, +16.1% on M3, +12.6 to +12.8% on M4; C up to +23.8% (lane M6) and +17.2% (top M7) | `make lane-rc-correlation`, `top-rc-correlation`, run 10 |
-| stage margins | each stage within its recorded margin (`flow/margins.tcl`) | lane within its margins (gaps 25.2, 1.7, 0.0 ps); top global route 32.7 ps from the final WNS against 15 | `make lane-stage-margins`, `top-stage-margins`, run 10 |
-| coverage | 90% of lines and branches | lane and top pass (over 90%) | run 10 |
-| mutants | 85% of 30 caught | lane 26 of 30, top passes | run 10 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (design, clocks, power, ir, record); top SIGNOFF FAIL (structure, design, ir, routing, DRC, LVS, slack, clocks, electrical, levels, record) | run 10 |
+| throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 14; top bench at 3632f72 |
+| trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 14 |
+| lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan, 53.2% at floorplan | run 14 |
+| top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um, channels 11.934 and 11.880 um | run 15 |
+| channel use (R8) | the channels route | overflow at the stream ranks' crossings only: peak 116% (N, M2) and 131% (S, M2) against a mean of 77 to 78%; 1,001 overflowing gcell-layers at the first pass | run 15 |
+| SLVT share | at most 28% of cells a level | lane 1.7%, top 2.6% | run 14; run 15 |
+| clock tree, lane | the project's own | port skew 28.5 ps at SS (at most 55.6), clock slew 40.2 ps at TT (at most 60) | run 14 |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: port skew within its bound for every clock at every corner; clock slew 75.3 ps at TT at 32 pins (at most 60). Global route: `core_clk` registers within 34.6 ps of their 831.3 ps mean at SS, `feed_clk` within 50.6 ps of 712.9 ps | run 15 |
+| power, lane | with the specified macro powers | 40.06 mW at SS on the sustained workload, 32.6 mW of it in the macros | run 14 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.42% VDD, 0.39% VSS | run 14 |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.4% on M6, R within 0.1%) | `scripts/rc_correlation.tcl` on run 14 |
+| stage margins | each stage within its recorded margin | lane PASS (gaps 11.1, 8.2, 0.2 ps); top FAIL (tree 57.3 ps against 35, global route 24.2 ps against 15) | `scripts/stage_margins.py` on runs 14 and 15 |
+| coverage | 90% of lines and branches | lane and top pass (top 98.8% lines, 98.7% branches) | run 14; 3632f72 |
+| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 14; 3632f72 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (slack, electrical, and a pending row that no longer fails); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew and LVS (runs record 14) | runs 14 and 15 |
 
 ## Open work
 
-- The lane's clock slew at TT is 65 ps at two pins on one leaf of the
-  level-3 stage clock, against 60. Power and IR drop stop at a locked limit
-  that gives `fakeram_256x128` a macro power, while the five-level lane holds
-  no such macro (listed in `signoff/pending`).
-- The lane is built anew by the next `make signoff`: the RTL change of
-  0e350b3 changes its synthesized netlist (46,691 cells).
-- The top of run 10 has no repair after the clock tree and a detailed route
-  bounded to two iterations, so it misses setup, hold, slew, routing, LVS and
-  DRC. Repair at global route (runs record 11) meets hold and slew there but
-  misses setup by 50.2 ps on the lanes of run 10, adds cells to 34,565
-  against the 28,000 ceiling, and has not been routed.
-- The top's scan_out ports stay joined to the net from `u_lane7` in the
-  written netlist (structure, scan shift), and its chains ended far from the
-  ports in run 10. Both have fixes in the flow (9a59660 and after) that are
-  checked only to placement.
-- `core_clk` is not balanced against the lanes (port skew 139.7 ps against
-  55.6). Channel S is about 5% over its tracks at the first stream rank, so
-  finding R8 stays open. The top's IR drop is 1.93% against 1.7%.
-- The flow's per-layer wire estimate misses the RC correlation target on
-  both levels, most on M2 resistance (+55.6%).
-- `make signoff` has run once, with one interruption (runs record 10); a run
-  from an empty folder without interruption is still to be made.
+- Lane: three scan hops miss hold at FF by up to 5.9 ps, and 14 pins miss
+  the 320 ps slew limit at FF by up to 3.9 ps. Both need cells added to the
+  routed lane, which the threshold-swap ECO cannot do.
+- Top: channels N and S overflow at the crossings of the two stream ranks
+  (finding R8), after three attempts (runs 10 to 12). The route was bounded
+  to two iterations, so routing, DRC and LVS misses follow from it. Setup
+  misses by 48.3 ps on input paths into the command router, and the tree
+  and global-route stages lie outside their margins of the final WNS.
+- The lane's timing views used by the top of run 15 come from run 13, not
+  from run 14.
+- `make signoff` has not run from an empty folder without interruption, and
+  release 1.0 has not been cut.
 
 ## Use
 
@@ -97,10 +92,13 @@ The test command, which `.ci/run` calls, is:
 
     make ci THREADS=8
 
-It runs the sign-off function checks of both levels (lock, design, bench
-and coverage, and mutants at the lane), the lane's flow through placement,
+It runs the sign-off function checks of both levels (lock, design, bench,
+coverage and mutants), the lane's flow through placement,
 the project's setup and floorplan checks and their fault inputs, and
-`signoff run --early` on both levels.
+`signoff run --early` on both levels. The last measured CI run took 923 s
+before the top's mutants joined it. With them, CI is estimated at about
+1,050 s from runs at 3 threads (3632f72); that figure has not been measured
+on the CI machine.
 
 The whole rebuild and sign-off of both levels is:
 
@@ -130,6 +128,42 @@ Other targets:
 
 Each stage saves a database and reruns only when the content of its inputs
 changes. `build/` is a cache and starts empty on a new machine.
+
+## Technology set-up
+
+The flow reads the installed ASAP7 platform where it lies and copies none of
+its files into the repository. `flow/tech.tcl` writes the run-time set-up
+into `build/tech/` at the start of every build.
+
+| generated file | from the kit | removed or tightened |
+|---|---|---|
+| `lib/*.lib` | LVT, RVT and SLVT Liberty of the AO, INVBUF, OA, SIMPLE and SEQ families at SS, TT and FF, unpacked | nothing |
+| `lib/fakeram*.lib` | the memories' only (typical) Liberty, read at every corner | the memories' timing is typical only, so paths through them are estimates |
+| `tech.tcl` | LEF paths, site, tap, tie and scan-twin cells, routing layers by level (M2 to M6 at the lane, M2 to M7 at the top, M8 and M9 for supplies) | `*x1p*`, `*xp*`, scan, clock-gate and DFFHQx4 cells are kept from synthesis and repair; the HB delay cells are freed only during hold repair |
+| `rc.tcl` | the platform's layer RC | M2 to M6 (lane) and M2 to M7 (top) and the clock estimate are replaced by the fits in `flow/rc_fit_sts_lane.tcl` and `flow/rc_fit_sts_top.tcl`, which `make rc-fit` generates from routed databases of run 10; M8 and M9 get the resistance that the kit leaves out |
+| `dont_use.txt` | the same list, for synthesis | as above |
+
+## Hand-off views
+
+`make handoff` writes every view from the final databases into
+`build/handoff/` and fails unless each exists and is non-empty. The views of
+the current databases have not been written since run 10.
+
+| view | lane (`sts_lane`) | top (`sts_top`) | rests on |
+|---|---|---|---|
+| GDS | merged with the kit's cells and the memories | merged with the eight lanes' GDS | the memories' layouts |
+| LEF | the abstract that the top is built with (`sts_lane_top.lef`, without the M6 obstruction, see below) | an abstract of the top | \- |
+| Liberty | SS, TT and FF, one OpenROAD session a corner, from an SDC without the clock port's driving cell | the same | the memories' typical-only views |
+| netlist | final, with and without fill and physical cells | final | \- |
+| SPEF | one a corner, OpenRCX | one a corner | \- |
+| SDC | func and shift | func and shift | \- |
+
+The top reads the lane through a copy of its abstract without the M6
+obstruction, and its own M1 to M6 blockages over each lane stand in for it.
+The abstract with each supply pin cut out of the obstruction
+(`flow/abstract.tcl`) still left the global router taking 91 to 94% of M7
+over every lane, because the router blocks the layer above a block's highest
+obstruction, so the copy without it is the one handed over.
 
 ## Contents
 
@@ -162,8 +196,9 @@ sequence patterns and reads them back in the releases. The top bench catches
 at 0) changes only which rows the clear after reset writes, with the same
 empty value.
 
-Mutants of the lane that survive the bench are listed below with the reason
-that no test catches them.
+Mutants of the lane that survived the bench in run 10 are listed below with
+the reason that no test catches them. Run 14 drew its own set and caught 26
+of 30 and 18 of 20; its survivors have not been read.
 
 | mutant | change | reason |
 |---|---|---|
@@ -178,9 +213,10 @@ The project's own checks beside the sign-off command:
 
 | check | result | run |
 |---|---|---|
-| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` in `make signoff`, 654b8c5 (run 10) |
-| scan shift, top | FAIL: after 14,632 flops the net from `u_lane7` reaches both `scan_out[0]` and the first top flop | `make top-scan-shift`, run 10 |
-| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck`, run 10 |
-| flat timing | FAIL: setup -162.9 ps at SS (func); hold -38.4 ps (SS, func), -17.8 ps (SS, shift), -41.4 ps (FF); 20 drivers without full parasitics | `make flat-timing`, run 10 |
-| RC correlation, stage margins | see the table of targets | run 10 |
+| scan shift, lane | PASS, 4 chains | `scripts/scan_shift.py sts_lane 4` on run 14 |
+| scan shift, top | FAIL: Verilator rejects the netlist, in which a clock delay stage and its net share a name (fixed at 05e2bf4, not rebuilt) | `scripts/scan_shift.py sts_top 8` on run 15 |
+| four-state reset | PASS for the lane and the top, RTL and synthesized netlists; not run on runs 14 and 15 | `make lane-reset-xcheck`, `top-reset-xcheck`, run 10 |
+| flat timing | not run on runs 14 and 15; run 10 gave setup -162.9 ps at SS (func) and hold -41.4 ps (FF) | `make flat-timing`, run 10 |
+| RC correlation | lane PASS; top FAIL on M7 C (-15.7%) | `scripts/rc_correlation.tcl` on runs 14 and 15 |
+| stage margins | lane PASS; top FAIL (tree 57.3 ps, global route 24.2 ps from the final WNS) | `scripts/stage_margins.py` on runs 14 and 15 |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`) | fa237c4; 6669887 |
