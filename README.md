@@ -146,8 +146,9 @@ into `build/tech/` at the start of every build.
 ## Hand-off views
 
 `make handoff` writes every view from the final databases into
-`build/handoff/` and fails unless each exists and is non-empty. The views of
-the current databases have not been written since run 10.
+`build/handoff/` and fails unless each exists and is non-empty. On the lane
+of run 14 and the top of run 15 it gave HANDOFF PASS, with the top built on
+the lane of run 13, so the two levels' views do not come from one run.
 
 | view | lane (`sts_lane`) | top (`sts_top`) | rests on |
 |---|---|---|---|
