@@ -97,7 +97,7 @@ coverage and mutants), the lane's flow through placement,
 the project's setup and floorplan checks and their fault inputs, and
 `signoff run --early` on both levels. The last measured CI run took 923 s
 before the top's mutants joined it. With them, `make ci THREADS=8` from an empty
-build folder passed in about 1,310 s at 7cad543 on this machine while a
+build folder passed in about 1,310 s at a212430 on this machine while a
 top sign-off run shared it (the function checks took 196 s for the lane and
 691 s for the top), so CI's 20-minute aim is not shown to be met. An idle
 machine has not been timed.
