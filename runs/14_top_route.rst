@@ -61,6 +61,7 @@ Sign-off lines:
                      hold/func/FF: -0.018735 ns; 5 of 10433 endpoints
    OPEN  electrical  slew/func/SS: 328 pins over; worst place11762/A 0.4757 ns
    OPEN  clocks      slew/func/TT: 75.274 ps (at most 60) at 32 of 4789 pins; port skew passes
+   OPEN  routing     4 of 36 items passed
    PASS  sdc, constrained, exceptions, corners, macros, placement, size, design
 
 Causes and fixes:
@@ -81,3 +82,6 @@ Causes and fixes:
 Neither fix has been rebuilt. The RC correlation on this top fails only on
 M7 C (-15.7%, 398 nets), and the tree and global-route stages lie 57.3 and
 24.2 ps from the final WNS, against margins of 35 and 15.
+
+The DRC of this run had not finished after 70 minutes, and levels and goals
+had not reported, when the run was stopped, so they were not read.
