@@ -83,5 +83,7 @@ Neither fix has been rebuilt. The RC correlation on this top fails only on
 M7 C (-15.7%, 398 nets), and the tree and global-route stages lie 57.3 and
 24.2 ps from the final WNS, against margins of 35 and 15.
 
-The DRC of this run had not finished after 70 minutes, and levels and goals
-had not reported, when the run was stopped, so they were not read.
+The run ended with SIGNOFF FAIL after 74 minutes, most of them in DRC, which
+broke 11 rules after the bounded route (M4.S.2 156, M5.AUX.3 35, M5.S.2 28,
+M6.AUX.3 24 and seven more). Levels fails because the lane fails its own run,
+and goals could not judge bench_side_mops, since the bench was left out.
