@@ -64,7 +64,7 @@ bench, coverage, mutants and gatesim.
 | stage margins | each stage within its recorded margin | lane PASS (gaps 11.1, 8.2, 0.2 ps); top FAIL (tree 57.3 ps against 35, global route 24.2 ps against 15) | `scripts/stage_margins.py` on runs 14 and 15 |
 | coverage | 90% of lines and branches | lane and top pass (top 98.8% lines, 98.7% branches) | run 14; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 14; 3632f72 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (slack, electrical, and a pending row that no longer fails); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew and LVS (runs record 14) | runs 14 and 15 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (slack, electrical, and a pending row that no longer fails); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew, routing, DRC (11 rules) and LVS (runs record 14) | runs 14 and 15 |
 
 ## Open work
 
