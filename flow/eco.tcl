@@ -242,7 +242,9 @@ proc setup_slack {cell} {
   return $slack
 }
 
-set hold_target 3
+# Flat timing of a top read hold inside a block 4 to 6 ps worse than the
+# block alone, so the target leaves that room as well.
+set hold_target 8
 set hold_swaps  0
 for {set step 0} {$step < 200} {incr step} {
   set ends [find_timing_paths -path_delay min -group_path_count 50 \

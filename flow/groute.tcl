@@ -38,6 +38,9 @@ foreach round {first second} {
   repair_design -slew_margin $route(slew_margin)
   unset_case_analysis [get_ports $design(scan_enable)]
   repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+  if {$round eq "first" && [info exists route(scan_hold_margin)]} {
+    pad_scan_hops $route(scan_hold_margin) $route(scan_pad_cell)
+  }
   repair_hold $route(hold_margin)
   read_sdc $::env(SDC_FILE)
   detailed_placement

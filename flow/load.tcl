@@ -189,6 +189,42 @@ proc repair_hold {margin} {
   set_dont_use $tech(hold_cells)
 }
 
+# Routing moved the clock skew between neighbouring flops of a chain by up
+# to 20 ps at FF (run 14: three scan hops with no cell between their flops
+# went from +10.0 ps of hold at global route to -10.2 ps routed), and such a
+# hop has no data cell that a later threshold swap could slow. Each scan
+# input left under the margin gets a delay cell in front of it while the
+# placement is still open. Shift runs at a tenth of the function clock, and
+# function holds scan_en low, so the cell costs no setup. Call it with
+# scan_en free.
+proc pad_scan_hops {margin cell} {
+  global tech
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+    }
+  }
+  unset_dont_use $tech(hold_cells)
+  set master [lindex [get_lib_cells */$cell] 0]
+  if {$master eq ""} {
+    error "pad_scan_hops: no library cell $cell"
+  }
+  set count 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name scan_pad$count -net_name scan_pad_net$count
+    incr count
+  }
+  set_dont_use $tech(hold_cells)
+  puts "pad_scan_hops: $count scan inputs under $margin ps of hold padded with $cell"
+  return $count
+}
+
 # Insertion delay and skew of each clock, one corner at a time
 proc report_clock_tree {file_name} {
   global corners result_dir

@@ -59,6 +59,12 @@ set route(hold_margin)            10
 # A 47-load net of 50 um read 395 ps of slew routed against under 320 at
 # global route (run 13): the fitted layer values leave out via resistance,
 # which such nets gather at every pin.
-set route(slew_margin)            25
+# At 25% the routed lane still had 14 pins at FF up to 323.9 ps against
+# 320 (run 14), a growth of up to 35% over the global-route target.
+set route(slew_margin)            35
+# Scan inputs under this much hold at global route get a delay cell
+# (pad_scan_hops in load.tcl): routing cost three hops 20 ps (run 14).
+set route(scan_hold_margin)       25
+set route(scan_pad_cell)          HB1xp67_ASAP7_75t_R
 set route(clock_slew)             64
 set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

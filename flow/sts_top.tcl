@@ -53,7 +53,10 @@ set cts(cap_margin)    20
 set cts(trunk_buffer)       BUFx12_ASAP7_75t_L
 set cts(delay_buffer)       BUFx4_ASAP7_75t_L
 set cts(repeater_distance)  90
-set cts(leaf_wire)          100
+# Leaf nets of up to 100 um left 32 output registers of the second stream
+# rank at 75.3 ps of clock slew at TT (run 15), where the lane's 50 um
+# bound holds 40 ps.
+set cts(leaf_wire)          50
 set cts(balance_passes)     3
 
 # ----------------------------------------------------------------------------
@@ -65,6 +68,11 @@ set route(congestion_iterations)  30
 set route(setup_margin)           5
 set route(setup_passes)           10
 set route(hold_margin)            10
+# Scan inputs under this much hold at global route get a delay cell
+# (pad_scan_hops in load.tcl): routing took up to 29 ps of FF hold from the
+# global-route figure (run 15).
+set route(scan_hold_margin)       30
+set route(scan_pad_cell)          HB1xp67_ASAP7_75t_R
 set route(end_iteration)          20
 set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set route(lane_margin)            2.0

@@ -49,6 +49,7 @@ unset_case_analysis [get_ports $design(scan_enable)]
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 \
   -max_passes $route(setup_passes) -skip_last_gasp
+pad_scan_hops $route(scan_hold_margin) $route(scan_pad_cell)
 repair_hold $route(hold_margin)
 
 # Two drivers came out of timing repair just over the slew limit, so slew
