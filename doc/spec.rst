@@ -382,6 +382,15 @@ between columns 2 and 3. Commands and events enter at the north edge
 centre, and the root of the release merge drives the south edge centre. The
 ring controller stands in the west channel.
 
+The command router and the event broadcast match the contract of each
+arriving port word against the eight bound contracts in the cycle it
+arrives. The binding table (136 registers), the lane registers of both
+units and their logic cone are held in a region of channel N within 60 um
+of the die's centre line, beside the command pins, while the table is
+written over the ring from the west channel. Left with the ring controller,
+the table drew the match 360 um west of the pins, and the port paths missed
+setup by up to 52 ps at global route.
+
 4 Clocks and test
 =================
 
@@ -431,9 +440,21 @@ feed_clk     2,316       712.9        +50.6       \-
 ring_clk     75          122.0        +15.0       \-
 ===========  ==========  ===========  ==========  =====================
 
-The top's registers are clocked about 830 ps after the port, 75% of the
-period, so the 5% OCV derate acts on a long clock path. The common part of
-the trunk is taken back by the reconvergence credit.
+The top's registers are clocked about 830 to 960 ps after the port, 75 to
+87% of the period, so the 5% OCV derate acts on a long clock path. Between
+two registers the common part of the trunk is taken back by the
+reconvergence credit. A port path gets no such credit, because its external
+delay counts from the clock arrival at a reference register near the mean
+(the port budget method of sign-off), so the launch takes the late arrival
+of the reference and the capture the early arrival of the port register. On
+interim lane views this cost the event inputs 113 ps at SS at global route
+(1,074 ps against 960 ps). The port paths therefore have about 440 ps of
+the 611 ps that the 500 ps external delay leaves, and a shorter trunk is
+the remedy that the floorplan leaves open.
+
+Leaf clock nets longer than 50 um are split, as in the lane, because leaves
+of up to 100 um left 32 registers of the second stream rank at 75.3 ps of
+clock slew at TT (run 15).
 
 4.3 Test
 --------
@@ -443,6 +464,14 @@ floorplan. Chains are stitched by location after global placement, one clock
 domain a chain and never ending on a synchronizer's first stage, and each
 chain of the top ends at the flop nearest its ``scan_out`` port. The lane
 has four chains. In shift mode every clock runs at 10 ns.
+
+A scan hop with no cell between its two flops has only the flop's clock to
+output against the hold time and the skew. Routing moved that skew by up to
+20 ps at FF (run 14), so every scan input with less than 25 ps of hold at
+global route in the lane, and 30 ps at the top, gets an RVT delay cell
+(HB1xp67) in front of it before hold repair. Shift runs at a tenth of the
+function clock, and function holds ``scan_en`` low, so the cells cost no
+setup.
 
 5 Power
 =======

@@ -1,0 +1,16 @@
+name,figure,value
+sts_lane,bench_cycles,9398
+sts_lane,bench_side_mops,450.5
+sts_lane,bench_trigger_cycles,5
+sts_lane,cell_area_um2,7503.86
+sts_lane,core_area_um2,25101.2
+sts_lane,die_area_um2,25449.4
+sts_lane,excepted_endpoints,0
+sts_lane,exceptions,2
+sts_lane,hold_slack_ns,0.00808
+sts_lane,period_ns,1.111
+sts_lane,power_mw,40.0869
+sts_lane,setup_slack_ns,0.015849
+sts_lane,synth_cells,46691
+sts_lane,timed_endpoints,31898
+sts_lane,wire_length_um,372603
