@@ -23,6 +23,16 @@ set_global_routing_layer_adjustment M6 0.15
 # Global routing
 # ----------------------------------------------------------------------------
 
+# With the crossings of the stream ranks over capacity, the router dropped
+# the tree's double-spacing rule one clock net at a time, each after another
+# fifteen passes, and had not finished after 43 minutes (run 16). The rules
+# are taken off before the first pass.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The first pass may leave overflow, which detailed routing then meets as
 # violations. The overflowing gcells are counted and kept in the reports.
 # Thirty passes took 16 minutes and ended at about the overflow that ten

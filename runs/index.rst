@@ -423,3 +423,47 @@ this folder.
      - see runs record 14
      - 4,612
      - 31,307
+   * - lane
+     - ``make lane-final THREADS=8`` (run 16)
+     - 6ef795f
+     - global route with scan-hop delay cells
+     - +15.1
+     - 0
+     - +27.2 / +10.1
+     - 0
+     - \-
+     - 7,504
+     - 45,842 / 53,203 / 56,533
+   * - lane
+     - the same run
+     - 6ef795f
+     - detailed route (extracted)
+     - -15.8
+     - -916
+     - +28.6 / +2.8
+     - \-
+     - 0 (router)
+     - 7,504
+     - 56,533
+   * - lane
+     - the same run, ECO
+     - 6ef795f
+     - ECO, 63 threshold swaps
+     - +15.8
+     - 0
+     - +28.5 / +8.1
+     - \-
+     - \-
+     - 7,504
+     - 56,533
+   * - lane
+     - ``signoff run signoff/sts_lane.toml -j 4`` on run 16
+     - 5d709b9
+     - whole sign-off, SIGNOFF PASS
+     - +15.8
+     - \-
+     - +8.1 at FF
+     - \-
+     - pass
+     - 7,504
+     - 56,533

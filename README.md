@@ -11,17 +11,17 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 
 ![Routed lane](doc/images/sts_lane_final.png)
 
-The routed lane above (run 14) and the top (`doc/images/sts_top_final.png`,
+The routed lane above (run 16) and the top (`doc/images/sts_top_final.png`,
 run 15) are drawn by `flow/image.py` from their final databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
 signoff` run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass. The latest sign-off runs give SIGNOFF FAIL at the
-lane (run 14, 198dc27), with two checks short by a few picoseconds, and at
-the top (run 15, 217492e), whose channels overflow at the stream ranks and
-whose detailed route was bounded to two iterations. No release has been cut.
-What is open is listed in `signoff/pending` and below.
+project's own checks pass. The lane gives SIGNOFF PASS on its own (run 16,
+built at 6ef795f, signed off at 5d709b9), and its own checks pass. The top
+does not pass: its channels overflow at the stream ranks and its detailed
+route is bounded to two iterations. No release has been cut. What is open is
+listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -43,27 +43,27 @@ bench, coverage, mutants and gatesim.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.2 ps at SS; hold +6.4 ps at SS and -5.9 ps at FF (3 of 15,865 endpoints, scan hops with no cell between two flops) | run 14, 198dc27 |
-| | | flow: +15.0 ps at global route, -12.1 ps routed before the ECO, +15.2 ps after 47 threshold swaps | run 14 |
+| core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
+| | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
 | core clock, top | 900 MHz | sign-off: setup -49.6 ps at SS (75 endpoints, command inputs into the router), hold -18.7 ps at FF; flow: setup -24.1 ps at global route, -48.3 ps routed (TNS -1,315 ps); hold -18.7 ps at FF; 2,525 router violations after two iterations | run 15, 217492e |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
-| lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 53,585 routed | run 14 |
+| lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
 | top cells | 14,000 estimated, same rule | 25,468 placed, 31,134 after the tree, 31,307 routed | run 15 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
-| throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 14; top bench at 3632f72 |
-| trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 14 |
-| lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan, 53.2% at floorplan | run 14 |
+| throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
+| trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
+| lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um, channels 11.934 and 11.880 um | run 15 |
 | channel use (R8) | the channels route | overflow at the stream ranks' crossings only: peak 116% (N, M2) and 131% (S, M2) against a mean of 77 to 78%; 1,001 overflowing gcell-layers at the first pass | run 15 |
 | SLVT share | at most 28% of cells a level | lane 1.7%, top 2.6% | run 14; run 15 |
-| clock tree, lane | the project's own | port skew 28.5 ps at SS (at most 55.6), clock slew 40.2 ps at TT (at most 60) | run 14 |
+| clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
 | clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: port skew within its bound for every clock at every corner; clock slew 75.3 ps at TT at 32 pins (at most 60). Global route: `core_clk` registers within 34.6 ps of their 831.3 ps mean at SS, `feed_clk` within 50.6 ps of 712.9 ps | run 15 |
-| power, lane | with the specified macro powers | 40.06 mW at SS on the sustained workload, 32.6 mW of it in the macros | run 14 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.42% VDD, 0.39% VSS | run 14 |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.4% on M6, R within 0.1%) | `scripts/rc_correlation.tcl` on run 14 |
+| power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS | run 16 |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.2% on M6, 4,628 nets) | `make lane-rc-correlation` on run 16 |
 | stage margins | each stage within its recorded margin | lane PASS (gaps 11.1, 8.2, 0.2 ps); top FAIL (tree 57.3 ps against 35, global route 24.2 ps against 15) | `scripts/stage_margins.py` on runs 14 and 15 |
-| coverage | 90% of lines and branches | lane and top pass (top 98.8% lines, 98.7% branches) | run 14; 3632f72 |
-| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 14; 3632f72 |
+| coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
+| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; 3632f72 |
 | sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (slack, electrical, and a pending row that no longer fails); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew, routing, DRC (11 rules) and LVS (runs record 14) | runs 14 and 15 |
 
 ## Open work
