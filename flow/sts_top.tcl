@@ -32,7 +32,6 @@ set place(rank_fill)      0.35
 set place(rank_wing)      0.4
 set place(scan_not_last)  {stage_first}
 set place(hop_buffer)     BUFx4f_ASAP7_75t_L
-set place(decode_reach)   60
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -111,14 +111,9 @@ foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
 
 # The ring controller stays in the west channel beside the north row, between
 # its ring pins and the configuration chain's entry at u_lane0.
-set ring   {}
-set decode {}
+set ring {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_ring_ctrl[./]bind_(contract|valid)\\?\[} $name]
-      || [regexp {^u_(cmd_router|evt_broadcast)[./]held_(lane|valid)} $name]} {
-    lappend decode $inst
-  } elseif {[regexp {^u_ring_ctrl[./]} $name]} {
+  if {[regexp {^u_ring_ctrl[./]} [$inst getName]]} {
     lappend ring $inst
   }
 }
@@ -127,63 +122,3 @@ if {[llength $ring] == 0} {
 }
 lassign [lane_box 0] x_low y_low
 make_region ring_ctrl [list [list 0 $y_low [expr {$x_low - $halo_x}] [lindex [channel_band N] 0]]] $ring
-
-# ----------------------------------------------------------------------------
-# Port decode
-# ----------------------------------------------------------------------------
-
-# The command router and the event broadcast match each port's contract
-# against the eight bound contracts in the cycle it arrives. With the binding
-# table in the ring controller's region, the placer drew the match and its
-# lane registers to the west edge, 360 um from the north pins, and the port
-# paths missed setup by up to 52 ps at global route. The table and the lane
-# registers stand beside the pins, and the table is written over the ring.
-if {[llength $decode] != 8 * 2 + 2 + 8 * 17} {
-  error "regions: [llength $decode] port decode registers, expected [expr {8 * 2 + 2 + 8 * 17}]"
-}
-
-# The match itself goes too, since the placer spread it along the channel
-# to the west end when only its registers were held. It is the logic cone
-# behind the lane registers, back to registers and ports.
-set cone  {}
-set front {}
-foreach inst $decode {
-  if {[regexp {held_(lane|valid)} [$inst getName]]} {
-    lappend front $inst
-  }
-}
-set seen [dict create]
-while {[llength $front] > 0} {
-  set next {}
-  foreach inst $front {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {[dict exists $seen [$source getName]] || [$master isSequential] || [$master isBlock]} {
-          continue
-        }
-        dict set seen [$source getName] 1
-        lappend cone $source
-        lappend next $source
-      }
-    }
-  }
-  set front $next
-}
-set decode [concat $decode $cone]
-set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set reach  [ord::microns_to_dbu $place(decode_reach)]
-lassign [channel_band N] north_low north_high
-make_region port_decode [list [list [expr {$centre - $reach}] [expr {$north_low + $halo_y}] \
-  [expr {$centre + $reach}] $north_high]] $decode
