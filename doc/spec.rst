@@ -384,12 +384,14 @@ ring controller stands in the west channel.
 
 The command router and the event broadcast match the contract of each
 arriving port word against the eight bound contracts in the cycle it
-arrives. The binding table (136 registers), the lane registers of both
-units and their logic cone are held in a region of channel N within 60 um
-of the die's centre line, beside the command pins, while the table is
-written over the ring from the west channel. Left with the ring controller,
-the table drew the match 360 um west of the pins, and the port paths missed
-setup by up to 52 ps at global route.
+arrives. The binding table (136 registers) stays with the ring controller in
+the west channel, and the placer puts the match beside it, 360 um west of
+the command pins. Moving the table and the match next to the pins took the
+top's worst setup after the tree from -32.7 to -11.9 ps on interim lane
+views, but the table's write data and the read-back of its 136 bits then
+crossed channel N at the first stream rank, which is over capacity, and
+global route read -739 ps on the table's write path (run 16). The match therefore stays in the west, and the
+port paths carry the wire to it.
 
 4 Clocks and test
 =================

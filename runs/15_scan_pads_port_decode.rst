@@ -77,3 +77,64 @@ The own checks on this lane: scan shift PASS on all four chains, RC
 correlation PASS (worst C +7.2% on M6, 4,628 nets over 20 um), stage
 margins PASS (gaps of 10.5, 8.8 and 0.7 ps against 60, 35 and 15), and the
 four-state reset check PASS on the RTL and the synthesised netlist.
+
+Top
+===
+
+The top's figures of run 15 named two structural causes of its setup
+misses, and both were read on an experiment at global route with interim
+lane views (written from the lane's clock-tree database of run 16, no
+SPEF), on 4 threads in a build folder of its own.
+
+The worst setup paths ran from ``evt_data`` and ``cmd_data`` into the lane
+registers of the event broadcast and the command router (-51.9 ps at global
+route). Those registers and the contract match before them stood at x = 24
+to 52 um, at the west end of channel N, while the pins stand at the die's
+centre line (x = 406 um). The binding table that the match reads sat in the
+ring controller's region in the west channel and drew the match there:
+
+.. code-block:: text
+
+   u_cmd_router/held_lane     8 registers at x = 44 to 48 um, y = 297 um
+   u_evt_broadcast/held_lane  8 registers at x = 24 to 45 um
+   evt_data[57] (in)          27.3 fF, 159.8 ps slew, 87.1 ps; then 52.4 ps of wire to the first buffer
+
+A region for the binding table and the lane registers alone moved the
+registers but left the match spread along the channel, and placement fell
+to -164.2 ps. With the match's logic cone in the region too (904 cells
+within 60 um of the centre line, 1bfd89a), the worst setup after the tree
+went from -32.7 to -11.9 ps on the interim views, and the match stood at
+x = 364 to 383 um.
+
+The top of run 16 was then built with that region on the final lane views
+(``make top-final THREADS=8``, 1bfd89a with 42a3be1's global-route change).
+Placement read +42.0 ps and the tree -16.6 ps, but global route read
+-633.2 ps before repair and -739.0 ps after it:
+
+.. code-block:: text
+
+   0*     -633.218  315 endpoints  u_cmd_router/discard_count[24]$_SDFFE_PN0P_/D
+   final  -739.000  105 endpoints  u_ring_ctrl/bind_contract[19]$_SDFFE_PN0P_/D
+
+The table's write data and the read-back of its 136 bits run from the ring
+controller in the west channel, and with the table at the centre line they
+cross channel N at the first stream rank, the crossing that overflows
+(finding R8). The placement estimate saw none of the detour. The run was
+stopped at global route and the region withdrawn (8cf8f51). The match
+stays beside the table, where the fewest wires cross the rank.
+
+In the same run the global router dropped the tree's double-spacing rule
+one clock net at a time, each drop after another fifteen passes, and had
+not finished its first route after 43 minutes. The rules are now taken off
+before the first pass (42a3be1), after which the first route took 12
+minutes.
+
+The second cause is the port budget's reference. A port's external delay
+counts from the clock arrival at a reference register near the mean, and a
+port path gets no reconvergence credit against it. With the top's registers
+clocked about 960 ps after the port at SS, the launch took the reference's
+late arrival (1,074 ps) and the capture the port register's early arrival
+(960 ps), 113 ps of derate on one path. The port paths that remain after
+the region carry hold delay cells on simple port-to-register paths, and
+their setup follows from that derate. A shorter trunk is the remedy, and it
+is not built.

@@ -61,23 +61,26 @@ bench, coverage, mutants and gatesim.
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
 | static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS | run 16 |
 | RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.2% on M6, 4,628 nets) | `make lane-rc-correlation` on run 16 |
-| stage margins | each stage within its recorded margin | lane PASS (gaps 11.1, 8.2, 0.2 ps); top FAIL (tree 57.3 ps against 35, global route 24.2 ps against 15) | `scripts/stage_margins.py` on runs 14 and 15 |
+| stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (tree 57.3 ps against 35, global route 24.2 ps against 15) | `make lane-stage-margins` on run 16; `scripts/stage_margins.py` on run 15 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; 3632f72 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF FAIL (slack, electrical, and a pending row that no longer fails); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew, routing, DRC (11 rules) and LVS (runs record 14) | runs 14 and 15 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew, routing, DRC (11 rules) and LVS (runs record 14) | lane run 16 at 5d709b9; top run 15 |
 
 ## Open work
 
-- Lane: three scan hops miss hold at FF by up to 5.9 ps, and 14 pins miss
-  the 320 ps slew limit at FF by up to 3.9 ps. Both need cells added to the
-  routed lane, which the threshold-swap ECO cannot do.
 - Top: channels N and S overflow at the crossings of the two stream ranks
-  (finding R8), after three attempts (runs 10 to 12). The route was bounded
-  to two iterations, so routing, DRC and LVS misses follow from it. Setup
-  misses by 48.3 ps on input paths into the command router, and the tree
-  and global-route stages lie outside their margins of the final WNS.
-- The lane's timing views used by the top of run 15 come from run 13, not
-  from run 14.
+  (finding R8), after three attempts (runs 10 to 12). The route is bounded
+  to two iterations, so routing, DRC and LVS misses follow from it. A port
+  decode region beside the command pins crossed the same spot with the
+  binding table's wires and was withdrawn (runs record 15).
+- Top: every port path loses about 10% of the clock insertion to the
+  derate, since its external delay counts from a reference register with no
+  reconvergence credit, and the top's registers are clocked about 960 ps
+  after the port at SS. Setup missed by 49.6 ps on command inputs in run 15.
+  A shorter trunk is the remedy, not yet built.
+- Top: the last whole build (run 15) used run 13's lane and a netlist with a
+  name collision; the top has not been built to GDS on the lane of run 16.
+  Flat timing and the top's scan shift wait for that build.
 - `make signoff` has not run from an empty folder without interruption, and
   release 1.0 has not been cut.
 
@@ -200,8 +203,8 @@ at 0) changes only which rows the clear after reset writes, with the same
 empty value.
 
 Mutants of the lane that survived the bench in run 10 are listed below with
-the reason that no test catches them. Run 14 drew its own set and caught 26
-of 30 and 18 of 20; its survivors have not been read.
+the reason that no test catches them. Runs 14 and 16 drew their own sets and
+caught 26 of 30 and 18 of 20; their survivors have not been read.
 
 | mutant | change | reason |
 |---|---|---|
@@ -216,10 +219,10 @@ The project's own checks beside the sign-off command:
 
 | check | result | run |
 |---|---|---|
-| scan shift, lane | PASS, 4 chains | `scripts/scan_shift.py sts_lane 4` on run 14 |
+| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 16 |
 | scan shift, top | FAIL: Verilator rejects the netlist, in which a clock delay stage and its net share a name (fixed at 05e2bf4, not rebuilt) | `scripts/scan_shift.py sts_top 8` on run 15 |
-| four-state reset | PASS for the lane and the top, RTL and synthesized netlists; not run on runs 14 and 15 | `make lane-reset-xcheck`, `top-reset-xcheck`, run 10 |
-| flat timing | not run on runs 14 and 15; run 10 gave setup -162.9 ps at SS (func) and hold -41.4 ps (FF) | `make flat-timing`, run 10 |
-| RC correlation | lane PASS; top FAIL on M7 C (-15.7%) | `scripts/rc_correlation.tcl` on runs 14 and 15 |
-| stage margins | lane PASS; top FAIL (tree 57.3 ps, global route 24.2 ps from the final WNS) | `scripts/stage_margins.py` on runs 14 and 15 |
+| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` at 6ef795f |
+| flat timing | not run since run 10, which gave setup -162.9 ps at SS (func) and hold -41.4 ps (FF); it needs a top built on the same lane | `make flat-timing`, run 10 |
+| RC correlation | lane PASS (worst C +7.2% on M6); top FAIL on M7 C (-15.7%) | `make lane-rc-correlation` on run 16; `scripts/rc_correlation.tcl` on run 15 |
+| stage margins | lane PASS; top FAIL (tree 57.3 ps, global route 24.2 ps from the final WNS) | `make lane-stage-margins` on run 16; `scripts/stage_margins.py` on run 15 |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`) | fa237c4; 6669887 |
