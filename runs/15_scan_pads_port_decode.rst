@@ -73,6 +73,17 @@ left to hold:
 
 The rows were removed and the figures committed (5d709b9).
 
+The whole run again, with the rows removed, gave SIGNOFF PASS
+(``signoff run signoff/sts_lane.toml -j 4`` at 5d709b9). A run with the
+release bars (``signoff run signoff/sts_lane.toml --release -j 4 --out
+build/so/lane_release``), started at 8cf8f51 with the edits of 2f88800 to
+the specification and this record not yet committed, gave the same:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS sts_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks on this lane: scan shift PASS on all four chains, RC
 correlation PASS (worst C +7.2% on M6, 4,628 nets over 20 um), stage
 margins PASS (gaps of 10.5, 8.8 and 0.7 ps against 60, 35 and 15), and the
@@ -138,3 +149,39 @@ late arrival (1,074 ps) and the capture the port register's early arrival
 the region carry hold delay cells on simple port-to-register paths, and
 their setup follows from that derate. A shorter trunk is the remedy, and it
 is not built.
+
+Run 16b built the top again on the same lane views with the region
+withdrawn (``make top-groute THREADS=8`` at 8cf8f51) and was taken to
+global route only, since a bounded detailed route and a sign-off did not
+fit the time left. The lane's insertion delay read 299.9 ps at SS from its
+view, against 280.8 ps from run 13's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - cells
+   * - placement
+     - +2.1
+     - +32.0 / \-
+     - \-
+     - 25,391
+   * - clock tree
+     - -26.6
+     - +20.0 / +18.1
+     - \-
+     - 31,875
+   * - global route, 1,130 scan pads
+     - -85.8
+     - +10.1 / +10.0
+     - 746 gcells
+     - 33,040
+
+The worst paths at global route all run from ``evt_data[54]`` into the
+event broadcast's lane registers (-85.8 to -55.9 ps), the port path that
+the derate and the wire to the west end of channel N both act on. Global
+route left no slew, capacitance or fanout miss. Detailed route, sign-off,
+flat timing and the top's scan shift were not run on this top.

@@ -467,3 +467,36 @@ this folder.
      - pass
      - 7,504
      - 56,533
+   * - lane
+     - ``signoff run signoff/sts_lane.toml --release -j 4`` on run 16
+     - 8cf8f51
+     - release bars, SIGNOFF PASS
+     - +15.8
+     - \-
+     - +8.1 at FF
+     - \-
+     - pass
+     - 7,504
+     - 56,533
+   * - top
+     - ``make top-final THREADS=8`` on run 16's lane, with the port decode region (run 16)
+     - 1bfd89a
+     - global route with repair, stopped there
+     - -739.0
+     - -98,923
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,197 / 32,601 / \-
+   * - top
+     - ``make top-groute THREADS=8`` on run 16's lane (run 16b)
+     - 8cf8f51
+     - global route with repair
+     - -85.8
+     - -738
+     - +10.1 / +10.0
+     - 746 gcells
+     - \-
+     - 4,737
+     - 25,391 / 31,875 / 33,040

@@ -45,7 +45,7 @@ bench, coverage, mutants and gatesim.
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| core clock, top | 900 MHz | sign-off: setup -49.6 ps at SS (75 endpoints, command inputs into the router), hold -18.7 ps at FF; flow: setup -24.1 ps at global route, -48.3 ps routed (TNS -1,315 ps); hold -18.7 ps at FF; 2,525 router violations after two iterations | run 15, 217492e |
+| core clock, top | 900 MHz | sign-off: setup -49.6 ps at SS (75 endpoints, command inputs into the router), hold -18.7 ps at FF; flow: setup -24.1 ps at global route, -48.3 ps routed (TNS -1,315 ps); hold -18.7 ps at FF; 2,525 router violations after two iterations. Run 16b (8cf8f51, lane of run 16), taken to global route only: -85.8 ps at SS on `evt_data[54]` into the event broadcast, hold +10.0 ps at FF | run 15, 217492e; run 16b |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
 | top cells | 14,000 estimated, same rule | 25,468 placed, 31,134 after the tree, 31,307 routed | run 15 |
@@ -54,7 +54,7 @@ bench, coverage, mutants and gatesim.
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um, channels 11.934 and 11.880 um | run 15 |
-| channel use (R8) | the channels route | overflow at the stream ranks' crossings only: peak 116% (N, M2) and 131% (S, M2) against a mean of 77 to 78%; 1,001 overflowing gcell-layers at the first pass | run 15 |
+| channel use (R8) | the channels route | overflow at the stream ranks' crossings only: peak 116% (N, M2) and 131% (S, M2) against a mean of 77 to 78%; 1,001 overflowing gcell-layers at the first pass; 746 overflowing gcells after repair at global route in run 16b | run 15; run 16b |
 | SLVT share | at most 28% of cells a level | lane 1.7%, top 2.6% | run 14; run 15 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
 | clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: port skew within its bound for every clock at every corner; clock slew 75.3 ps at TT at 32 pins (at most 60). Global route: `core_clk` registers within 34.6 ps of their 831.3 ps mean at SS, `feed_clk` within 50.6 ps of 712.9 ps | run 15 |
