@@ -55,7 +55,7 @@ bench, coverage, mutants and gatesim.
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um, channels 11.934 and 11.880 um | run 15 |
 | channel use (R8) | the channels route | overflow at the stream ranks' crossings only: peak 116% (N, M2) and 131% (S, M2) against a mean of 77 to 78%; 1,001 overflowing gcell-layers at the first pass; 746 overflowing gcells after repair at global route in run 16b | run 15; run 16b |
-| SLVT share | at most 28% of cells a level | lane 1.7%, top 2.6% | run 14; run 15 |
+| SLVT share | at most 28% of cells a level | lane 1.6%, top 2.6% | run 16; run 15 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
 | clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: port skew within its bound for every clock at every corner; clock slew 75.3 ps at TT at 32 pins (at most 60). Global route: `core_clk` registers within 34.6 ps of their 831.3 ps mean at SS, `feed_clk` within 50.6 ps of 712.9 ps | run 15 |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
@@ -153,7 +153,8 @@ into `build/tech/` at the start of every build.
 `make handoff` writes every view from the final databases into
 `build/handoff/` and fails unless each exists and is non-empty. On the lane
 of run 14 and the top of run 15 it gave HANDOFF PASS, with the top built on
-the lane of run 13, so the two levels' views do not come from one run.
+the lane of run 13, so the two levels' views do not come from one run. It has not
+been run on the lane of run 16.
 
 | view | lane (`sts_lane`) | top (`sts_top`) | rests on |
 |---|---|---|---|
