@@ -148,7 +148,65 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 # A stream rank's gate clocks 64 flops that lie in two east-west channels,
 # and the builder left leaf nets of up to 140 um there. Long clock nets are
 # split before the balancing measures them.
+#
+# The trunk and the links to the taps already stand in repeated segments of
+# at most cts(repeater_distance), but repair_clock_nets splits every clock
+# net over cts(leaf_wire) and cannot be told to skip a net (a dont_touch net
+# stops it with RSZ-3006). Its splits doubled the trunk's stages (run 16b:
+# 22 stages from the port to u_lane4's driver, 637 ps at SS, and every tap
+# balanced to 949 ps). The buffers that it puts on the trunk, those whose
+# fanout reaches a trunk cell through new buffers only, are taken out again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $cts(leaf_wire)
+
+proc on_trunk {inst before} {
+  set queue [list $inst]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    set output [[$current findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[dict exists $before [$load getName]]} {
+        if {[regexp {^(core|feed)_clk_} [$load getName]]} {
+          return 1
+        }
+      } elseif {[$load findITerm Y] ne "NULL"} {
+        lappend queue $load
+      }
+    }
+  }
+  return 0
+}
+
+set undone 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![on_trunk $inst $before]} {
+    continue
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr undone
+}
+puts "$undone buffers taken off the trunk after repair_clock_nets"
 
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
