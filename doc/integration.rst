@@ -7,15 +7,16 @@ Integration notes
 ===================
 
 Each engine chip carries two ``sts_top`` blocks, one for each matching core.
-In run 10 the block is a hard macro of 811.008 x 305.664 um that contains
-eight copies of the hardened lane partition (``sts_lane``, 188.406 x 135.0 um)
-in two rows of four, and it is delivered as the views of section 7. This
-document states what the chip must provide and what it may rely on. Every
-measured figure names the run that produced it. Figures of run 10 are those of
-the final databases of ``make -j2 signoff`` at commit 654b8c5, as recorded in
-the run records. No later run has reached a final database. Budgets, periods
-and reset lengths are set by the constraints and the interface specification,
-not by a run.
+In run 17 the block is a hard macro of 813.312 x 305.664 um that contains
+eight copies of the hardened lane partition (``sts_lane``, 188.514 x 135.0 um,
+run 16) in two rows of four, and it is delivered as the views of section 7.
+This document states what the chip must provide and what it may rely on.
+Every measured figure names the run that produced it. Figures of run 17 are
+those of the final databases of ``make top-final THREADS=8`` at commit
+66ca0a0 on the lane of run 16, as recorded in runs record 16; the block is
+not signed off, and its detailed route is bounded to two iterations.
+Budgets, periods and reset lengths are set by the constraints and the
+interface specification, not by a run.
 
 1 Placement and pins
 ====================
@@ -25,19 +26,19 @@ not by a run.
 
 The block's pins sit on the edges below. The chip's routing to them must
 arrive from outside the block on the pin's own layer. Positions are in um
-from the block's lower-left corner and come from the final layout of run 10.
+from the block's lower-left corner and come from the final layout of run 17.
 
 ===========================================  =====  =====  ============================
 pins                                         edge   layer  position
 ===========================================  =====  =====  ============================
-``cmd_*``, ``evt_*``                         north  M5     x 402.7 to 525.3
-``core_clk``, ``core_rst_n``                 north  M5     x 523.7 and 407.7
-``scan_en``, ``scan_in``, ``scan_out``       north  M5     x 285.5 to 525.5
-``rel_*``                                    south  M5     x 403.9 to 407.1
-``feed_in_*``, ``feed_clk``, ``feed_rst_n``  west   M4,    y 2.3 to 300.6, in the three
+``cmd_*``, ``evt_*``                         north  M5     x 403.8 to 526.4
+``core_clk``, ``core_rst_n``                 north  M5     x 524.8 and 408.8
+``scan_en``, ``scan_in``, ``scan_out``       north  M5     x 286.7 to 526.6
+``rel_*``                                    south  M5     x 405.1 to 408.2
+``feed_in_*``, ``feed_clk``, ``feed_rst_n``  west   M4,    y 2.3 to 303.0, in the three
                                                     M6     channel rows
 ``ring_*``, ``ring_clk``, ``ring_rst_n``     west   M4     y 213.8 to 215.5
-``feed_out_*``                               east   M4,    y 0.7 to 300.5, in the three
+``feed_out_*``                               east   M4,    y 1.4 to 302.3, in the three
                                                     M6     channel rows
 ``VDD``, ``VSS``                             top    M9     the M9 straps of section 4
 ===========================================  =====  =====  ============================
@@ -63,25 +64,27 @@ relationship. The constraints time every port against the clock as it
 reaches the block's own registers, so the chip needs the mean clock arrival
 inside the block from the pin. It is given below in ps, measured over the
 top's registers (the lanes' registers and the memories are left out) on the
-final layout of run 10 with extracted parasitics, in function mode.
+final layout of run 17 with extracted parasitics, in function mode, as
+measured by ``make handoff``.
 
 ============  =====  ===============  =======  =======  =======
 clock         edge   period (ps)      SS       TT       FF
 ============  =====  ===============  =======  =======  =======
-core_clk      north  1,111            727.6    568.0    477.7
-feed_clk      west   1,241            602.9    471.4    397.9
-ring_clk      west   10,000           107.9    79.6     63.7
+core_clk      north  1,111            826.8    628.9    513.8
+feed_clk      west   1,241            713.1    546.3    448.2
+ring_clk      west   10,000           108.3    80.2     64.5
 ============  =====  ===============  =======  =======  =======
 
 In shift mode every clock runs at 10,000 ps, and the mean arrival of
-``feed_clk`` becomes 636.9, 487.4 and 404.1 ps, as measured by ``make
-handoff`` on the databases of run 10. The others do not change.
+``feed_clk`` becomes 713.1, 538.7 and 435.5 ps on the same databases. The
+others do not change.
 
 A signed-off block keeps the clock arrival at every port register within 5%
 of the period of the mean (55.6 ps for ``core_clk`` and 62.1 ps for
-``feed_clk``). Run 10 misses this at SS with 139.7 ps on ``core_clk`` and
-66.9 ps on ``feed_clk``, because the top had no repair after its clock tree,
-so the chip cannot yet rely on it.
+``feed_clk``). Run 17 meets this for ``core_clk`` and ``ring_clk`` at every
+corner, and misses it for ``feed_clk`` at one of its 1,739 port registers
+(``u_feed_rank1/out_tlast``, 78.3 ps at SS), so the chip cannot yet rely on
+it for the stream's ``tlast``.
 
 3 Port timing
 =============
@@ -119,10 +122,10 @@ clock's period there. The reset pins are not timed against a clock (section
 3.2 Timing at the ports
 -----------------------
 
-Run 10 does not yet meet the budgets. Its sign-off at SS gives an output
-setup slack of -136.3 ps at ``scan_out[1]``, and the stream's inputs miss
-hold by up to 38.4 ps at ``feed_in_tdata[403]``. The top had no timing repair
-after its clock tree in that run.
+Run 17 does not yet meet the budgets. Its sign-off at SS gives a setup
+slack of -59.3 ps on ``cmd_data[86]`` into the command router, and 75 of
+10,438 endpoints miss, most of them command and event inputs. Hold at FF
+misses by 11.9 ps inside the block (the release merge), not at a port.
 
 4 Power
 =======
@@ -130,15 +133,16 @@ after its clock tree in that run.
 4.1 Supply straps
 -----------------
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its straps in run 10 are
+The block has one supply pair, ``VDD`` and ``VSS``. Its straps in run 17 are
 below, and the M9 straps are its supply pins. Positions are in um from the
 block's lower-left corner, with k = 0, 1, 2 and so on.
 
 =====  ===========  =====  ============================================
 layer  direction    width  position
 =====  ===========  =====  ============================================
-M9     vertical     1.6    ``VSS`` at x = 10 + 50k, ``VDD`` at x = 35 + 50k
-M8     horizontal   1.6    ``VSS`` at y = 2.27 + 24.96k, ``VDD`` 3.2 above
+M9     vertical     2.0    groups of three, 5 um apart, ``VSS`` about
+                           x = 10 + 50k and ``VDD`` about x = 35 + 50k
+M8     horizontal   2.0    pairs every 6.24 um, 1.12 um apart
 M7     vertical     0.544  pairs at a tenth of the lane pitch, over the
                            lanes' M6 supply pins and in each channel
 =====  ===========  =====  ============================================
@@ -153,12 +157,12 @@ rail's M9 strap under a 16 um pad. The block's static IR-drop budget is
 shared as 1.7% at the top and 0.8% inside each lane, so the whole 2.5% lies
 inside the block and the chip's own drop to the bumps comes on top.
 
-Run 10 gives 1.93% (12.2 mV) on ``VDD`` at the top, over its 1.7%, and no
-figure inside the lane. That figure is an estimate that leaves out the lanes'
-current, because the top counts the lanes only through their timing views,
-which carry no power. The specification gives each ``fakeram7_64x256`` 3.5 mW
-and each ``fakeram7_256x32`` 1.5 mW, which is 136 mW for the 48 memories of a
-block.
+Run 17 gives 1.78% (11.2 mV) on ``VDD`` and 1.74% on ``VSS`` at the top,
+over its 1.7%, with each lane counted at the 40.09 mW of its own run (run 16)
+and the block at 338.05 mW at SS on the sustained workload. Inside the lane,
+run 16 gives 0.35% on ``VDD`` and 0.39% on ``VSS``, within its 0.8%. The
+specification gives each ``fakeram7_64x256`` 3.5 mW and each
+``fakeram7_256x32`` 1.5 mW, which is 136 mW for the 48 memories of a block.
 
 5 Resets
 ========
@@ -182,15 +186,15 @@ feed_rst_n    10 ns     both stream slices
 
 After ``core_rst_n`` rises, ``cmd_ready`` stays low until every lane has
 cleared its memories, about 260 ``core_clk`` cycles. The four-state reset
-simulation of run 10 passes at both levels, in RTL and in the synthesized
-netlists.
+simulation passes at both levels, in RTL and in the synthesized netlists
+(6ef795f, whose RTL and synthesized netlists run 17 shares).
 
 6 Test
 ======
 
 In shift mode ``scan_en`` is high and every clock runs at 10 ns. The block
 has eight scan chains, each in one clock domain, with the lengths below from
-the scan reports of run 10. Each ``core_clk`` chain runs through the same
+the scan reports of run 17. Each ``core_clk`` chain runs through the same
 chain of the eight lanes and then the top's own flops.
 
 =======  ==========  ===========  =====================================
@@ -202,10 +206,9 @@ chain    clock       flops        path
 7        ring_clk    75           the ring controller
 =======  ==========  ===========  =====================================
 
-In run 10 the ports ``scan_out[0]`` to ``scan_out[3]`` are joined to the net
-from ``u_lane7`` as well as to the end of their chain, so chains 0 to 3
-cannot be shifted. The flow has a fix for this that has been checked only to
-placement.
+Each chain ends at the flop nearest its ``scan_out`` port, and the scan
+shift simulation of run 17 shifts every chain of the final netlists of both
+levels (``make top-scan-shift``).
 
 7 Hand-off views
 ================
@@ -249,8 +252,10 @@ each lane from the lane's view of the same corner, and all Liberty views were
 written from the function-mode constraints without the clock pin's driving
 cell. The top's SPEF holds the top's nets only. A flat timing run reads the
 netlists of both levels, the top's SPEF for each copy of the block and the
-lane's SPEF for each lane, by instance path. Such a run on both levels of run
-10 gave setup -162.9 ps at SS and hold -41.4 ps at FF.
+lane's SPEF for each lane, by instance path. Such a run on run 17 and its
+lane gave setup -208.7 ps at SS in function mode, on the ``scan_in`` wires
+into the lanes' first scan flops, which the scan flop's unconditioned setup
+arc on SI times even with ``scan_en`` low, and hold -11.9 ps at FF.
 
 7.3 Two copies per chip
 -----------------------

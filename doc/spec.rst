@@ -424,35 +424,49 @@ registers and the top's registers are clocked together:
 
 * top register taps at the latest tap's arrival, T
 * lane clock pins at T less the lane's insertion delay, taken from its SS
-  timing view midway between its shortest and longest branch (280.8 ps on
-  the views of run 13)
+  timing view midway between its shortest and longest branch (299.9 ps on
+  the views of run 16)
 
 ``feed_clk`` runs from the west edge along C to a tap at each stream rank
 and at each of the ranks' clock gates, and ``ring_clk`` drives only the ring
 port with a stock tree. The targets are port registers within 5% of the
 period of their mean at every corner (55.6 ps for ``core_clk`` and 62.1 ps
-for ``feed_clk``) and a clock slew of at most 60 ps at TT. Global route of
-run 15 gave the figures below at SS.
+for ``feed_clk``) and a clock slew of at most 60 ps at TT.
+
+The trunk's segments are set by the repeater distance alone. Leaf nets are
+split at 50 um after the tree is built (below), and that split also cut
+every 90 um trunk segment in two, so that run 16b reached ``u_lane4``'s
+driver through 22 stages (637 ps at SS) and balanced every tap to 949 ps.
+The buffers that the split puts on the trunk are now taken out again
+(66ca0a0). On the same placement the taps balance to 786 ps, and global
+route of run 17 gave the figures below at SS.
 
 ===========  ==========  ===========  ==========  =====================
 clock        registers   mean (ps)    spread      lane clock pins (ps)
 ===========  ==========  ===========  ==========  =====================
-core_clk     2,398       831.3        +34.6       541 to 553
-feed_clk     2,316       712.9        +50.6       \-
-ring_clk     75          122.0        +15.0       \-
+core_clk     2,398       836.6        +30.1       513 to 551
+feed_clk     2,316       723.1        +87.0       \-
+ring_clk     75          126.8        +52.4       \-
 ===========  ==========  ===========  ==========  =====================
 
-The top's registers are clocked about 830 to 960 ps after the port, 75 to
-87% of the period, so the 5% OCV derate acts on a long clock path. Between
-two registers the common part of the trunk is taken back by the
+The spread is that of every register of the clock; the sign-off bound of
+5% applies to the port registers alone. The ``feed_clk`` extreme is a
+register of the second stream rank's skid buffer, and the ``ring_clk``
+extreme is the ring's reset synchronizer.
+
+The top's registers are clocked about 800 to 840 ps after the port at SS,
+72 to 75% of the period, so the 5% OCV derate acts on a long clock path.
+Between two registers the common part of the trunk is taken back by the
 reconvergence credit. A port path gets no such credit, because its external
 delay counts from the clock arrival at a reference register near the mean
 (the port budget method of sign-off), so the launch takes the late arrival
 of the reference and the capture the early arrival of the port register. On
 interim lane views this cost the event inputs 113 ps at SS at global route
-(1,074 ps against 960 ps). The port paths therefore have about 440 ps of
-the 611 ps that the 500 ps external delay leaves, and a shorter trunk is
-the remedy that the floorplan leaves open.
+(1,074 ps against 960 ps, run 16). With the trunk's splits taken out the
+worst port path at global route went from -85.8 ps (run 16b) to -22.6 ps
+(run 17), on the same inputs (``evt_data`` into the event broadcast's lane
+registers). The insertion that remains is the lane's own (about 300 ps)
+on top of about 510 to 550 ps from the port to the lanes' clock pins.
 
 Leaf clock nets longer than 50 um are split, as in the lane, because leaves
 of up to 100 um left 32 registers of the second stream rank at 75.3 ps of
@@ -500,7 +514,11 @@ about 320 mW. The grid is sized for that current:
   group directly.
 
 The specification does not yet hold a derivation of the top's drop from
-these sizes. The top's sign-off figure is given in the README with its run.
+these sizes. Run 17's sign-off read 1.78% on VDD, at ``u_lane2``, and 1.74%
+on VSS, at a clock buffer in channel N, against 1.7%, with the block at
+338.05 mW at SS. The worst VDD point lies inside a lane; how the drop
+divides between M9, the M8 pairs, the M7 stubs and the lane's own grid has
+not been read from the drop map, and the grid has not been resized.
 
 6 Stage margins
 ===============

@@ -500,3 +500,58 @@ this folder.
      - \-
      - 4,737
      - 25,391 / 31,875 / 33,040
+   * - top
+     - ``make top-final THREADS=8`` on run 16's lane (run 16b, routed)
+     - 8cf8f51
+     - detailed route, two iterations (extracted)
+     - -104.1
+     - -2,462
+     - +2.5 / +2.9
+     - 746 gcells at global route
+     - 2,146 (router)
+     - 4,737
+     - 25,391 / 31,875 / 33,040
+   * - top
+     - ``flow/sts_top_cts.tcl`` on 4 threads on run 16b's placement, trunk splits taken out (experiment, own build folder)
+     - 66ca0a0
+     - clock tree
+     - +4.6
+     - 0
+     - +19.5 / +18.6
+     - \-
+     - \-
+     - 4,589
+     - 25,391 / 31,180 / \-
+   * - top
+     - ``make top-final THREADS=8`` on run 16's lane (run 17)
+     - 66ca0a0
+     - global route with repair
+     - -22.6
+     - -157
+     - +10.4 / +10.3
+     - 715 gcells
+     - \-
+     - 4,666
+     - 25,391 / 31,180 / 32,362
+   * - top
+     - the same run
+     - 66ca0a0
+     - detailed route, two iterations (extracted)
+     - -58.9
+     - -1,717
+     - +8.1 / -11.9
+     - \-
+     - 2,138 (router)
+     - 4,666
+     - 25,391 / 31,180 / 32,362
+   * - top
+     - ``signoff run signoff/sts_top.toml --record -j 8`` on run 17, then ``--only`` for the checks that needed the lane's TT view
+     - 66ca0a0
+     - whole sign-off, SIGNOFF FAIL (routing, DRC, LVS, slack, clocks, electrical, IR)
+     - -59.3
+     - \-
+     - -11.9 at FF
+     - \-
+     - fail
+     - 4,666
+     - 32,362

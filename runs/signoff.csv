@@ -14,3 +14,9 @@ sts_lane,setup_slack_ns,0.015849
 sts_lane,synth_cells,46691
 sts_lane,timed_endpoints,31898
 sts_lane,wire_length_um,372603
+sts_top,bench_cycles,8015
+sts_top,bench_side_mops,457.1
+sts_top,cell_area_um2,4665.47
+sts_top,core_area_um2,248356
+sts_top,die_area_um2,248600
+sts_top,wire_length_um,916651

@@ -12,16 +12,19 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 ![Routed lane](doc/images/sts_lane_final.png)
 
 The routed lane above (run 16) and the top (`doc/images/sts_top_final.png`,
-run 15) are drawn by `flow/image.py` from their final databases: macros in
+run 17) are drawn by `flow/image.py` from their final databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
 signoff` run from a clean checkout gives SIGNOFF PASS at both levels and the
 project's own checks pass. The lane gives SIGNOFF PASS on its own (run 16,
 built at 6ef795f, signed off at 5d709b9), and its own checks pass. The top
-does not pass: its channels overflow at the stream ranks and its detailed
-route is bounded to two iterations. No release has been cut. What is open is
-listed in `signoff/pending` and below.
+(run 17, built at 66ca0a0) does not pass: its channels overflow at the
+stream ranks, its detailed route is bounded to two iterations, and routing,
+DRC, LVS, slack, port skew of one `feed_clk` register, slew and IR drop
+fail. Release 1.0 is cut from these databases, signed off or not, at the
+commit tagged `release-1.0`; its sign-off verdicts are in runs record 16.
+What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -34,55 +37,74 @@ The table gives each target of the specification against the latest
 measurement, with the run that produced it and the commit whose files it ran
 on. Slow corner is SS at 0.63 V and 100 C. Timing on paths through an SRAM
 rests on the memories' typical-only views, and every top figure rests on the
-lane's abstract and timing views, so those figures are estimates. Run 14
-(lane) was built with `make lane-final THREADS=8` in its own build folder and
-signed off with `signoff run signoff/sts_lane.toml -j 4`. Run 15 (top) was
-built with `make top-final THREADS=4` on the lane of run 13 (91f46c2) and
-signed off with `signoff run signoff/sts_top.toml --only ...`, which left out
-bench, coverage, mutants and gatesim.
+lane's abstract and timing views, so those figures are estimates. Run 16
+(lane) was built with `make lane-final THREADS=8` from an empty build folder
+and signed off with `signoff run signoff/sts_lane.toml -j 4`. Run 17 (top)
+was built with `make top-final THREADS=8` on run 16's lane, starting at the
+clock tree from run 16b's placement, and signed off with `signoff run
+signoff/sts_top.toml --record -j 8`; the checks that this run could not
+start, because the lane's TT view had not been written yet, were run again
+with `--only` on the same databases (runs record 16).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| core clock, top | 900 MHz | sign-off: setup -49.6 ps at SS (75 endpoints, command inputs into the router), hold -18.7 ps at FF; flow: setup -24.1 ps at global route, -48.3 ps routed (TNS -1,315 ps); hold -18.7 ps at FF; 2,525 router violations after two iterations. Run 16b (8cf8f51, lane of run 16), taken to global route only: -85.8 ps at SS on `evt_data[54]` into the event broadcast, hold +10.0 ps at FF | run 15, 217492e; run 16b |
+| core clock, top | 900 MHz | sign-off: setup -59.3 ps at SS (75 of 10,438 endpoints, command and event inputs into the lane registers of the router and the broadcast), hold -11.9 ps at FF (30 endpoints, release merge); flow: setup +4.6 ps after the tree, -22.6 ps at global route, -58.9 ps routed (TNS -1,717 ps); 2,138 router violations after two iterations | run 17, 66ca0a0 |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
-| top cells | 14,000 estimated, same rule | 25,468 placed, 31,134 after the tree, 31,307 routed | run 15 |
+| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,391 placed, 31,180 after the tree, 32,362 routed with 1,130 scan-hop delay cells | run 17 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
-| top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um, channels 11.934 and 11.880 um | run 15 |
-| channel use (R8) | the channels route | overflow at the stream ranks' crossings only: peak 116% (N, M2) and 131% (S, M2) against a mean of 77 to 78%; 1,001 overflowing gcell-layers at the first pass; 746 overflowing gcells after repair at global route in run 16b | run 15; run 16b |
-| SLVT share | at most 28% of cells a level | lane 1.6%, top 2.6% | run 16; run 15 |
+| top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
+| channel use (R8) | the channels route | overflow at the stream ranks' crossings only: 715 overflowing gcells after repair at global route, peak 113.8% (N, M2) and 129.7% (S, M2) against a mean of 76 to 77%; M7 over the lanes 36 to 40% used | run 17 |
+| SLVT share | at most 28% of cells a level | lane 1.6%, top 2.5% | run 16; run 17 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
-| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: port skew within its bound for every clock at every corner; clock slew 75.3 ps at TT at 32 pins (at most 60). Global route: `core_clk` registers within 34.6 ps of their 831.3 ps mean at SS, `feed_clk` within 50.6 ps of 712.9 ps | run 15 |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: clock slew within 60 ps at TT; port skew of `core_clk` and `ring_clk` within bound at every corner, `feed_clk` 78.3 ps at SS against 62.05 ps at one of 1,739 port registers (`u_feed_rank1/out_tlast`). Global route: `core_clk` registers at 836.6 ps mean at SS (+30.1 ps farthest), lane clock pins at 513 to 551 ps | run 17 |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS | run 16 |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.2% on M6, 4,628 nets) | `make lane-rc-correlation` on run 16 |
-| stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (tree 57.3 ps against 35, global route 24.2 ps against 15) | `make lane-stage-margins` on run 16; `scripts/stage_margins.py` on run 15 |
+| power, top | each lane at its own run's power | 338.05 mW, of which the eight lanes count 320.7 mW | run 17 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top 1.78% VDD (at `u_lane2`), 1.74% VSS, both over 1.7% | run 16; run 17 |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.2% on M6, 4,628 nets); top FAIL on M7 (C -14.8%, 400 nets), M2 to M6 within 5.8% | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 17 |
+| stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (placement 61.0 ps against 60, tree 63.5 against 35, global route 36.3 against 15, from a bounded route) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 17 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
-| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; 3632f72 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top not run whole: the partial run left structure, crossings, equiv, power and IR unread because of a name collision in the netlist (fixed, not rebuilt), and failed grid, parasitics, slack, electrical, clock slew, routing, DRC (11 rules) and LVS (runs record 14) | lane run 16 at 5d709b9; top run 15 |
+| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL: routing, DRC (16 of 19 items), LVS (199 shorts), slack, clocks (one `feed_clk` port register), electrical and IR drop fail, and every other check passes or fails only on a pending row that no longer holds anything (runs record 16) | lane run 16 at 5d709b9; top run 17 at 66ca0a0 |
 
 ## Open work
 
 - Top: channels N and S overflow at the crossings of the two stream ranks
-  (finding R8), after three attempts (runs 10 to 12). The route is bounded
-  to two iterations, so routing, DRC and LVS misses follow from it. A port
-  decode region beside the command pins crossed the same spot with the
-  binding table's wires and was withdrawn (runs record 15).
-- Top: every port path loses about 10% of the clock insertion to the
-  derate, since its external delay counts from a reference register with no
-  reconvergence credit, and the top's registers are clocked about 960 ps
-  after the port at SS. Setup missed by 49.6 ps on command inputs in run 15.
-  A shorter trunk is the remedy, not yet built.
-- Top: the last whole build (run 15) used run 13's lane and a netlist with a
-  name collision; the top has not been built to GDS on the lane of run 16.
-  Flat timing and the top's scan shift wait for that build.
-- `make signoff` has not run from an empty folder without interruption, and
-  release 1.0 has not been cut.
+  (finding R8), after three attempts (runs 10 to 12): 715 overflowing gcells
+  at global route in run 17. The route is bounded to two iterations, so
+  routing, DRC and LVS misses follow from it, and so do most of the 242 slew
+  misses at SS and the stage margins. A port decode region beside the
+  command pins crossed the same spot with the binding table's wires and was
+  withdrawn (runs record 15).
+- Top setup: -59.3 ps at SS on command and event inputs into the lane
+  registers of the router and the broadcast. Every port path loses about 5%
+  of the clock insertion on each side to the derate, since its external
+  delay counts from a reference register with no reconvergence credit. The
+  trunk's repeaters were doubled by the leaf-net split until 66ca0a0; with
+  that undone the registers are clocked at about 840 ps at SS, not 1,008 ps,
+  and global route went from -85.8 to -22.6 ps (runs record 16). The rest is
+  the wire from the pins at the die's centre line to the registers at the
+  west end of channel N.
+- Top hold: -11.9 ps at FF on the release merge after the bounded route. The
+  top has no ECO stage; the lane's threshold-swap ECO is not yet wired for
+  the top's lane views.
+- Top IR drop: 1.78% on VDD and 1.74% on VSS against 1.7%.
+- Top port skew: one `feed_clk` port register, `u_feed_rank1/out_tlast`,
+  is clocked 78.3 ps after the mean at SS, against 62.05 ps.
+- Flat timing: the top's `scan_in` nets reach the lanes' first scan flops
+  through one buffer and a long wire (621 ps of slew at `u_lane0`), and
+  flat timing in function mode times them, since the scan flop's SI carries
+  a setup arc with no condition (-208.7 ps at SS, run 17).
+- The top's M7 estimate is 14.8% under OpenRCX in C. A refit changes the
+  technology set-up of both levels and so waits for a rebuild of both.
+- `make signoff` has not run from an empty folder without interruption. Run
+  16 built the lane from an empty folder, and run 17 the top from the tree
+  on, in build folders kept between runs.
 
 ## Use
 
@@ -152,9 +174,8 @@ into `build/tech/` at the start of every build.
 
 `make handoff` writes every view from the final databases into
 `build/handoff/` and fails unless each exists and is non-empty. On the lane
-of run 14 and the top of run 15 it gave HANDOFF PASS, with the top built on
-the lane of run 13, so the two levels' views do not come from one run. It has not
-been run on the lane of run 16.
+of run 16 and the top of run 17, which is built on that lane, it gave
+HANDOFF PASS at 66ca0a0.
 
 | view | lane (`sts_lane`) | top (`sts_top`) | rests on |
 |---|---|---|---|
@@ -221,9 +242,9 @@ The project's own checks beside the sign-off command:
 | check | result | run |
 |---|---|---|
 | scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 16 |
-| scan shift, top | FAIL: Verilator rejects the netlist, in which a clock delay stage and its net share a name (fixed at 05e2bf4, not rebuilt) | `scripts/scan_shift.py sts_top 8` on run 15 |
+| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 17 |
 | four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` at 6ef795f |
-| flat timing | not run since run 10, which gave setup -162.9 ps at SS (func) and hold -41.4 ps (FF); it needs a top built on the same lane | `make flat-timing`, run 10 |
-| RC correlation | lane PASS (worst C +7.2% on M6); top FAIL on M7 C (-15.7%) | `make lane-rc-correlation` on run 16; `scripts/rc_correlation.tcl` on run 15 |
-| stage margins | lane PASS; top FAIL (tree 57.3 ps, global route 24.2 ps from the final WNS) | `make lane-stage-margins` on run 16; `scripts/stage_margins.py` on run 15 |
+| flat timing | FAIL: setup -208.7 ps at SS in func (`scan_in` into the lanes' first scan flops), hold -11.9 ps at FF in func and shift; setup in shift passes at both corners | `make flat-timing` on run 17 |
+| RC correlation | lane PASS (worst C +7.2% on M6); top FAIL on M7 C (-14.8%) | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 17 |
+| stage margins | lane PASS; top FAIL (placement 61.0 ps, tree 63.5 ps, global route 36.3 ps from the final WNS) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 17 |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`) | fa237c4; 6669887 |
