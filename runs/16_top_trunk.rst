@@ -200,3 +200,27 @@ run.
 
 Not run on this top: an ECO stage, a detailed route without the iteration
 bound, and ``make -j2 signoff`` from an empty build folder.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 5c02039, tagged ``release-1.0``. Both levels were
+signed off with the release bars from that commit, on the databases of lane
+run 16 and top run 17:
+
+.. code-block:: text
+
+   signoff run signoff/sts_lane.toml --release -j 4 --out build/so/lane_release
+   SIGNOFF PASS sts_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/sts_top.toml --release -j 10 --out build/so/top_release
+   SIGNOFF FAIL sts_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks,
+   electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those of the run above (setup -59.3 ps, hold
+-11.9 ps, 338.05 mW, 199 shorts, DRC 3 of 19 items). Its record check
+failed because the recording run had stopped before the timing checks, so
+nine figures were missing from ``runs/signoff.csv``. They were then written
+with ``signoff run signoff/sts_top.toml --record --only
+slack,exceptions,size,power`` and ``--only constrained`` on the same
+databases, after the release commit. The design is not signed off.

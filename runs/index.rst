@@ -555,3 +555,25 @@ this folder.
      - fail
      - 4,666
      - 32,362
+   * - lane
+     - ``signoff run signoff/sts_lane.toml --release -j 4`` on run 16 (release 1.0)
+     - 5c02039
+     - release bars, SIGNOFF PASS
+     - +15.8
+     - \-
+     - +8.1 at FF
+     - \-
+     - pass
+     - 7,504
+     - 56,533
+   * - top
+     - ``signoff run signoff/sts_top.toml --release -j 10`` on run 17 (release 1.0)
+     - 5c02039
+     - release bars, SIGNOFF FAIL (routing, IR, DRC, LVS, slack, clocks, electrical, record)
+     - -59.3
+     - \-
+     - -11.9 at FF
+     - \-
+     - fail
+     - 4,666
+     - 32,362

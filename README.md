@@ -22,8 +22,9 @@ built at 6ef795f, signed off at 5d709b9), and its own checks pass. The top
 (run 17, built at 66ca0a0) does not pass: its channels overflow at the
 stream ranks, its detailed route is bounded to two iterations, and routing,
 DRC, LVS, slack, port skew of one `feed_clk` register, slew and IR drop
-fail. Release 1.0 is cut from these databases, signed off or not, at the
-commit tagged `release-1.0`; its sign-off verdicts are in runs record 16.
+fail. Release 1.0 is commit 5c02039 (tag `release-1.0`), cut from these
+databases: with the release bars the lane gives SIGNOFF PASS and the top
+SIGNOFF FAIL (runs record 16).
 What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
@@ -70,7 +71,7 @@ with `--only` on the same databases (runs record 16).
 | stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (placement 61.0 ps against 60, tree 63.5 against 35, global route 36.3 against 15, from a bounded route) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 17 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL: routing, DRC (16 of 19 items), LVS (199 shorts), slack, clocks (one `feed_clk` port register), electrical and IR drop fail, and every other check passes or fails only on a pending row that no longer holds anything (runs record 16) | lane run 16 at 5d709b9; top run 17 at 66ca0a0 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL: routing, DRC (16 of 19 items), LVS (199 shorts), slack, clocks (one `feed_clk` port register), electrical and IR drop fail, and the other 22 checks pass with the release bars (runs record 16) | lane run 16 at 5d709b9 and, with the release bars, at 5c02039; top run 17 at 5c02039 |
 
 ## Open work
 
