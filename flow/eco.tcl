@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_database 6_route.odb
 
+# A level built on partitions reads their timing views, which its settings
+# name (the top's read_lane_views).
+if {[llength [info procs read_lane_views]] > 0} {
+  read_lane_views
+}
+
 # The route stage's extraction of this database is read, not made again
 proc read_route_parasitics {} {
   global corners result_dir
@@ -166,15 +172,24 @@ proc slew_violations {} {
   return $found
 }
 
+# The cell that drives a pin's or port's net, or nothing where an input port
+# drives it
 proc driver_of {pin_name} {
   set pin [get_pins -quiet $pin_name]
+  if {$pin ne "" && [get_property $pin direction] eq "output"} {
+    return [get_cells -of_objects $pin]
+  }
   if {$pin eq ""} {
-    error "eco: no pin $pin_name"
+    set pin [get_ports -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco: no pin or port $pin_name"
+    }
   }
-  if {[get_property $pin direction] ne "output"} {
-    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver eq ""} {
+    return ""
   }
-  return [get_cells -of_objects $pin]
+  return [get_cells -of_objects $driver]
 }
 
 # Worst ratio of slew to limit over the pins of the nets on the cell's outputs
@@ -194,6 +209,9 @@ proc output_slew_ratio {cell limit} {
 set drivers [dict create]
 dict for {pin figures} [slew_violations] {
   set driver [driver_of $pin]
+  if {$driver eq ""} {
+    continue
+  }
   set name   [get_full_name $driver]
   set limit  [lindex $figures 0]
   if {![dict exists $drivers $name] || $limit < [lindex [dict get $drivers $name] 1]} {
@@ -246,7 +264,7 @@ proc setup_slack {cell} {
 # block alone, so the target leaves that room as well.
 set hold_target 8
 set hold_swaps  0
-for {set step 0} {$step < 200} {incr step} {
+for {set step 0} {$step < 500} {incr step} {
   set ends [find_timing_paths -path_delay min -group_path_count 50 \
     -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack]
   set candidates {}
@@ -321,9 +339,12 @@ proc sink_slew {buffer} {
   return $worst
 }
 
+# A level whose settings give no route(clock_slew) takes no clock swaps: the
+# top's clock slew is met after its tree (run 17).
 set hold_floor  [expr {min([worst_slack -min], $route(hold_margin))}]
 set setup_floor [expr {min([worst_slack -max], $route(setup_margin))}]
-foreach buffer [get_cells -quiet clkbuf*] {
+set clock_buffers [expr {[info exists route(clock_slew)] ? [get_cells -quiet clkbuf*] : {}}]
+foreach buffer $clock_buffers {
   set slew [sink_slew $buffer]
   set twin [flavour_twin $buffer SL]
   if {$slew <= $route(clock_slew) || $twin eq ""} {
