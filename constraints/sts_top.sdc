@@ -45,6 +45,13 @@ if {$sts_mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The lanes' timing views give their input pins no max transition, so no
+# stage repaired a top wire into a lane: the scan_in nets reached the lanes'
+# first scan flops at 621 ps of slew (flat timing, run 17). The limit is set
+# on the whole design at the kit's cell limit of 320 ps, so that it reaches
+# the lanes' pins too.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -192,14 +192,18 @@ proc channel_band {name} {
 }
 
 # The stream's beat (tdata 0-511, tkeep 512-575, tlast 576) is split over the
-# east-west channels: 178 bits in N, 199 with the control in C and 200 in S.
+# east-west channels: 178 bits in N, 198 with the control in C and 201 in S.
 # Each rank's S bits climb into its north-south channel and come back down
 # past the corner of the crossing, two wires a bit on the 11.5 um of M3 and
 # M5 there, which 237 bits overflowed. N has the most tracks to spare.
+# tlast shares the last clock-gate group (bits 512 to 576) with tkeep, so it
+# stands in S beside them: in C its register hung about 130 um from the group's
+# tree, through three repair buffers, and was clocked 78.3 ps after the
+# mean of the port registers of feed_clk at SS, against 62.05 (run 17).
 proc feed_channel {bit} {
   if {$bit <= 177} {
     return N
-  } elseif {$bit <= 375 || $bit == 576} {
+  } elseif {$bit <= 375} {
     return C
   }
   return S

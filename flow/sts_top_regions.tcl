@@ -31,10 +31,11 @@ proc make_region {name boxes members} {
 # Rank 0 stands in the north-south channel between columns 0 and 1, rank 1
 # between columns 2 and 3. Each rank has one region for each east-west
 # channel, at the crossing, so that a bit's path never leaves its channel.
-# Registers follow the beat bit in their name (out_tdata, out_tkeep or
-# skid_beat); the rank's other registers are control and go to C. The clock
-# gates stay out of the regions, because a gate whose 64 registers lie in N
-# or S was dragged up to 120 um back to C after the tree was built.
+# Registers follow the beat bit in their name (out_tdata, out_tkeep,
+# out_tlast or skid_beat); the rank's other registers are control and go to
+# C. The clock gates stay out of the regions, because a gate whose 64
+# registers lie in N or S was dragged up to 120 um back to C after the tree
+# was built.
 foreach rank {0 1} {
   foreach name {N C S} {
     set members($rank,$name) {}
@@ -53,6 +54,8 @@ foreach inst [$block getInsts] {
     set name [feed_channel [expr {512 + $index}]]
   } elseif {[regexp {^\w*(tdata|beat)\\?\[(\d+)\\?\]} $local -> word index]} {
     set name [feed_channel $index]
+  } elseif {[regexp {^\w*tlast\M} $local]} {
+    set name [feed_channel 576]
   } elseif {[$master isSequential]} {
     set name C
   } else {
