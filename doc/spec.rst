@@ -365,8 +365,12 @@ M6     0.064 um  185     185           157
 total                                  578
 =====  ========  ======  ============  ===============
 
-The stream's 577 bits are split 178 in N, 199 with the control in C and 200
-in S. Beside the stream, N carries the commands and events to the north
+The stream's 577 bits are split 178 in N, 198 with the control in C and 201
+in S. ``tlast`` stands in S with ``tkeep``, since the two share the last
+clock-gate group of each rank; in C, as in runs 10 to 17, its register lay
+about 130 um from the group's tree and missed the port-register skew of
+``feed_clk`` (78.3 ps against 62.05 ps, run 17). The flow at c354433 places
+it so; run 20 took that flow to global route only. Beside the stream, N carries the commands and events to the north
 row of lanes, C carries the north row's releases and the south row's
 commands and events, and S carries the south row's releases and the merge
 to the south edge. Each bit of the stream enters its rank's register at the crossing of its

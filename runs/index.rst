@@ -577,3 +577,58 @@ this folder.
      - fail
      - 4,666
      - 32,362
+   * - lane
+     - ``make -j2 signoff THREADS=8`` from a clean checkout of release 1.0 (run 18)
+     - 5c02039
+     - whole sign-off, SIGNOFF PASS; every stage identical to run 16
+     - +15.8
+     - 0
+     - +28.5 / +8.1
+     - \-
+     - pass
+     - 7,504
+     - 56,533
+   * - top
+     - the same run (run 18)
+     - 5c02039
+     - whole sign-off, SIGNOFF FAIL as run 17 (plus record); every stage identical to run 17; make handoff HANDOFF PASS
+     - -58.9
+     - -1,717
+     - +8.1 / -11.9
+     - 715 gcells at global route
+     - 2,138 (router)
+     - 4,666
+     - 25,391 / 31,180 / 32,362
+   * - top
+     - ``flow/sts_top_droute.tcl`` on 6 threads on run 17's global route, ``ROUTE_END_ITERATION=40`` (run 19, own build folder)
+     - 239801d
+     - detailed route stopped in iteration 18, no database; 382 violations at iteration 15, 1,197 at 17
+     - \-
+     - \-
+     - \-
+     - \-
+     - 382 at best (router)
+     - \-
+     - 32,362
+   * - top
+     - ``flow/eco.tcl`` on 2 threads on run 17's route (by hand, own build folder)
+     - 239801d
+     - threshold swaps, no wire changed, not used
+     - -58.9
+     - -664
+     - +8.1 / -2.7
+     - \-
+     - \-
+     - 4,666
+     - 32,362
+   * - top
+     - ``make top-groute THREADS=8`` on run 16's lane (run 20)
+     - c354433
+     - global route with repair
+     - +3.8
+     - 0
+     - +12.8 / +10.0
+     - 951 gcells
+     - \-
+     - 4,646
+     - 25,332 / 30,999 / 32,192

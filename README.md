@@ -25,6 +25,12 @@ DRC, LVS, slack, port skew of one `feed_clk` register, slew and IR drop
 fail. Release 1.0 is commit 5c02039 (tag `release-1.0`), cut from these
 databases: with the release bars the lane gives SIGNOFF PASS and the top
 SIGNOFF FAIL (runs record 16).
+Run 18 rebuilt release 1.0 with `make -j2 signoff THREADS=8` from a clean
+checkout and an empty build folder, uninterrupted (5 h 29 min), then ran
+`make handoff` (HANDOFF PASS): every stage repeated runs 16 and 17 byte for
+byte, the lane gave SIGNOFF PASS, the top SIGNOFF FAIL as above, and the
+own checks failed on flat timing and the top's RC correlation and stage
+margins (runs record 17).
 What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
@@ -76,7 +82,9 @@ with `--only` on the same databases (runs record 16).
 ## Open work
 
 - Top: channels N and S overflow at the crossings of the two stream ranks
-  (finding R8), after three attempts (runs 10 to 12): 715 overflowing gcells
+  (finding R8), after four attempts (runs 10 to 12 placed and split the
+  stream; run 19 left the detailed router unbounded and stopped it at its
+  18th iteration, with 382 violations at best): 715 overflowing gcells
   at global route in run 17. The route is bounded to two iterations, so
   routing, DRC and LVS misses follow from it, and so do most of the 242 slew
   misses at SS and the stage margins. A port decode region beside the
@@ -91,10 +99,15 @@ with `--only` on the same databases (runs record 16).
   and global route went from -85.8 to -22.6 ps (runs record 16). The rest is
   the wire from the pins at the die's centre line to the registers at the
   west end of channel N.
-- Top hold: -11.9 ps at FF on the release merge after the bounded route. The
-  top has no ECO stage; the lane's threshold-swap ECO is not yet wired for
-  the top's lane views.
-- Top IR drop: 1.78% on VDD and 1.74% on VSS against 1.7%.
+- Top hold: -11.9 ps at FF on the release merge after the bounded route.
+  `make top-eco` now runs the lane's threshold-swap round on the routed top
+  (239801d); by hand on run 17's route it took hold at FF to -2.7 ps and
+  left setup at -58.9 ps (runs record 17). No make run of the top has used
+  it yet.
+- Top IR drop: 1.78% on VDD and 1.74% on VSS against 1.7%. The drop peaks
+  at the one node where sign-off's analysis draws each lane's current, the
+  centre of the lane (11.0 to 11.2 mV at all eight lanes, 5 to 8 mV on the
+  grid around them); the grid has not been changed for it.
 - Top port skew: one `feed_clk` port register, `u_feed_rank1/out_tlast`,
   is clocked 78.3 ps after the mean at SS, against 62.05 ps.
 - Flat timing: the top's `scan_in` nets reach the lanes' first scan flops
@@ -103,9 +116,10 @@ with `--only` on the same databases (runs record 16).
   a setup arc with no condition (-208.7 ps at SS, run 17).
 - The top's M7 estimate is 14.8% under OpenRCX in C. A refit changes the
   technology set-up of both levels and so waits for a rebuild of both.
-- `make signoff` has not run from an empty folder without interruption. Run
-  16 built the lane from an empty folder, and run 17 the top from the tree
-  on, in build folders kept between runs.
+- The flow at c354433 sets a design-wide 320 ps slew limit, so that the
+  top repairs its wires into the lanes' pins, and puts `tlast` in channel S
+  beside its clock-gate group. Run 20 took it to global route only: setup
+  +3.8 ps at SS, no slew miss, 951 overflowing gcells (runs record 17).
 
 ## Use
 
@@ -146,9 +160,9 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
-| `make lane-eco` | threshold swaps on the routed lane, without new wires; `lane-final` starts from it |
+| `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires; `lane-final` and `top-final` start from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-final` | top stages in `build/sts_top/` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | top stages in `build/sts_top/` |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of every chain of a level, on its final netlist |
 | `make lane-reset-xcheck`, `top-reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
 | `make flat-timing` | both levels' final netlists and SPEF in one `sta` session a corner and mode |
