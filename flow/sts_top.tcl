@@ -22,6 +22,8 @@ set floorplan(grid_x)   0.576
 set floorplan(grid_y)   0.192
 set floorplan(halo_x)   1.08
 set floorplan(halo_y)   0.54
+set floorplan(m7_width) 0.544
+set floorplan(m7_space) 0.544
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -72,6 +74,9 @@ set cts(balance_passes)     3
 set route(adjustment)             0.25
 set route(congestion_iterations)  30
 set route(setup_margin)           5
+# Run 22's route left 50 pins over the 320 ps slew limit that global route
+# had within it, up to 36% over.
+set route(slew_margin)            30
 set route(setup_passes)           10
 set route(hold_margin)            10
 # Scan inputs under this much hold at global route get a delay cell
@@ -195,6 +200,23 @@ proc channel_band {name} {
     N { return [list [lindex [lane_box 0] 3] $die_top] }
   }
   error "sts_top: unknown channel $name"
+}
+
+# M7 supply pairs as {x_low x_high} in um: ten to a lane pitch, one down the
+# middle of each north-south channel
+proc supply_pairs {} {
+  global floorplan
+  set die_width  [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+  set lane_pitch [ord::dbu_to_microns [expr {[lindex [lane_box 1] 0] - [lindex [lane_box 0] 0]}]]
+  set west_gap   [ord::dbu_to_microns [lindex [lane_box 0] 0]]
+  set width      $floorplan(m7_width)
+  set space      $floorplan(m7_space)
+  set pitch      [expr {$lane_pitch / 10.0}]
+  set pairs      {}
+  for {set x [expr {$west_gap / 2.0 - $width - $space / 2.0}]} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+    lappend pairs [list $x [expr {$x + 2 * $width + $space}]]
+  }
+  return $pairs
 }
 
 # The stream's beat (tdata 0-511, tkeep 512-575, tlast 576) is split over the

@@ -24,11 +24,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # down the middle of each north-south channel, whose rails have no other
 # strap. Over a lane the same pairs are the stubs to its M6 supply pins.
 set lane_pitch [ord::dbu_to_microns [expr {[lindex [lane_box 1] 0] - [lindex [lane_box 0] 0]}]]
-set west_gap   [ord::dbu_to_microns [lindex [lane_box 0] 0]]
-set m7_width   0.544
-set m7_spacing 0.544
+set m7_width   $floorplan(m7_width)
+set m7_spacing $floorplan(m7_space)
 set m7_pitch   [expr {$lane_pitch / 10.0}]
-set m7_offset  [expr {$west_gap / 2.0 - $m7_width - $m7_spacing / 2.0}]
+set m7_offset  [lindex [supply_pairs] 0 0]
 
 # M8 and M9 carry power only and are sized for the lanes' current. M8 is
 # limited to 2 um a strap, so its pairs repeat every 6.24 um. Each rail's M9

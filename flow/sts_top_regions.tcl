@@ -307,9 +307,11 @@ foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
 # The command and event match compares each port word's contract with the
 # binding table's 136 registers, and the placer pulled it to the table in the
 # west channel, 370 um from the command pins: that port path missed setup by
-# 59 ps, 285 ps of it wire and repeaters (run 17). The match cones and their
-# lane registers stand in channel N just west of the first rank, where the
-# table's bits still keep clear of the rank's crossing.
+# 59 ps, 285 ps of it wire and repeaters (run 17). The match cones, their
+# lane registers and the valid registers beside them stand in channel N just
+# west of the first rank, where the table's bits still keep clear of the
+# rank's crossing. Left out, u_cmd_router/held_valid stood among the rank's
+# slices and missed the port skew of core_clk (91.2 ps, run 22).
 proc fanin_cone {inst prefix} {
   set cone {}
   set front [list $inst]
@@ -341,7 +343,7 @@ proc fanin_cone {inst prefix} {
 
 set match {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(cmd_router|evt_broadcast)/held_lane} [$inst getName] -> unit]} {
+  if {[regexp {^u_(cmd_router|evt_broadcast)/held_(lane|valid)} [$inst getName] -> unit]} {
     lappend match $inst {*}[fanin_cone $inst u_$unit/]
   }
 }
