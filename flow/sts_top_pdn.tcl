@@ -46,9 +46,13 @@ foreach m9_offset {5.0 10.0 15.0} {
 }
 
 # pdngen's default cut arrays above M6 break the deck's via spacing, so the
-# upper connections take an explicit cut pitch.
+# upper connections take an explicit cut pitch. In the stack from the rails to
+# the M7 pairs its V6 cuts stood 34 nm apart, against the deck's 45 nm
+# (V6.S.1-2-3, 35,376 markers in run 22); at a pitch of 80 nm they stand 48 nm
+# apart. The stack's V2 to V4 arrays thin from 15, 10 and 9 cuts to 7, and its
+# single V5 cut is unchanged.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
