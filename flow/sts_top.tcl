@@ -74,9 +74,6 @@ set cts(balance_passes)     3
 set route(adjustment)             0.25
 set route(congestion_iterations)  30
 set route(setup_margin)           5
-# Run 22's route left 50 pins over the 320 ps slew limit that global route
-# had within it, up to 36% over.
-set route(slew_margin)            30
 set route(setup_passes)           10
 set route(hold_margin)            10
 # Scan inputs under this much hold at global route get a delay cell

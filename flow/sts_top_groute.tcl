@@ -56,7 +56,7 @@ unset_case_analysis [get_ports $design(scan_enable)]
 # Each move reroutes its nets, close to a second a move here, so the passes
 # on each endpoint are bounded. Unbounded, setup repair took ten minutes,
 # much of it on scan_out ports that no move can fix.
-repair_design -slew_margin $route(slew_margin)
+repair_design
 repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100 \
   -max_passes $route(setup_passes) -skip_last_gasp
 pad_scan_hops $route(scan_hold_margin) $route(scan_pad_cell)
@@ -64,7 +64,7 @@ repair_hold $route(hold_margin)
 
 # Two drivers came out of timing repair just over the slew limit, so slew
 # and load are repaired once more.
-repair_design -slew_margin $route(slew_margin)
+repair_design
 
 # Repair cells are legalised and their nets routed again. Every call of
 # global_route sets the pass count and the congestion switch anew. Without
