@@ -71,27 +71,6 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Channel C: a region in the north-south channel
-# ----------------------------------------------------------------------------
-
-# The C region stands in the north-south channel, centred on C, at the rank
-# fill, which leaves room for the multiplexers and repair buffers. Its bits
-# enter and leave the crossing half upward and half downward on M3 and M5.
-foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
-  set x_low  [expr {[lindex [lane_box $west_lane] 2] + $halo_x}]
-  set x_high [expr {[lindex [lane_box $east_lane] 0] - $halo_x}]
-  if {[llength $members($rank,C)] == 0} {
-    error "regions: no registers of u_feed_rank$rank in channel C"
-  }
-  set size  [expr {$area($rank,C) / $place(rank_fill)}]
-  lassign [channel_band C] low high
-  set depth [expr {round($size / ($x_high - $x_low))}]
-  set y_low [expr {($low + $high - $depth) / 2}]
-  make_region feed_rank${rank}_C \
-    [list [list $x_low $y_low $x_high [expr {$y_low + $depth}]]] $members($rank,C)
-}
-
-# ----------------------------------------------------------------------------
 # Channels N and S: bit slices in rows
 # ----------------------------------------------------------------------------
 
@@ -298,6 +277,50 @@ foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
       error "regions: a slice of u_feed_rank$rank in $name is [ord::dbu_to_microns $widest] um, over the pitch"
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Channel C: a region in the north-south channel
+# ----------------------------------------------------------------------------
+
+# The C region stands in the north-south channel, centred on C, at the rank
+# fill, which leaves room for repair buffers. Its bits enter and leave the
+# crossing half upward and half downward on M3 and M5.
+#
+# With only the registers in the region, the placer set the bits' gates (the
+# skid register's loads, the output register's feeders and loads) in channel
+# C west of the crossing: 257 of rank 0's cells at x 190 to 200 um in run 25a
+# (201 in run 22), whose local nets filled M2, M4 and M6 across that cut
+# while channel C further west kept spare tracks (157 overflowing gcells, all
+# at rank 0's crossing). Each C bit's slice cells, as chosen for the N and S
+# slices, now join the region and count in its size, so the region grows
+# along the north-south channel, whose vertical layers have room.
+foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
+  foreach key [lsort [array names flops $rank,*]] {
+    set bit [lindex [split $key ,] 1]
+    if {[feed_channel $bit] ne "C"} {
+      continue
+    }
+    foreach inst [slice_cells $flops($rank,$bit)] {
+      if {[[$inst getMaster] isSequential] || $inst in $members($rank,C)} {
+        continue
+      }
+      lappend members($rank,C) $inst
+      set master [$inst getMaster]
+      set area($rank,C) [expr {$area($rank,C) + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set x_low  [expr {[lindex [lane_box $west_lane] 2] + $halo_x}]
+  set x_high [expr {[lindex [lane_box $east_lane] 0] - $halo_x}]
+  if {[llength $members($rank,C)] == 0} {
+    error "regions: no registers of u_feed_rank$rank in channel C"
+  }
+  set size  [expr {$area($rank,C) / $place(rank_fill)}]
+  lassign [channel_band C] low high
+  set depth [expr {round($size / ($x_high - $x_low))}]
+  set y_low [expr {($low + $high - $depth) / 2}]
+  make_region feed_rank${rank}_C \
+    [list [list $x_low $y_low $x_high [expr {$y_low + $depth}]]] $members($rank,C)
 }
 
 # ----------------------------------------------------------------------------
