@@ -168,6 +168,9 @@ own-check-faults:
 	$(FLAT_ENV) CORNER=slow MODE=func SDC_FILE=tests/cases/sts_top_tight.sdc \
 	  REPORT=$(FAULT_DIR)/flat_tight.rpt $(FLAT_STA) > $(FAULT_DIR)/flat_tight.log 2>&1; test $$? -ne 0
 	grep -q "FLAT TIMING FAIL (slow func): .*setup wns -" $(FAULT_DIR)/flat_tight.log
+	$(FLAT_ENV) CORNER=fast MODE=func SDC_FILE=tests/cases/sts_top_scan_free.sdc \
+	  REPORT=$(FAULT_DIR)/flat_scan_free.rpt $(FLAT_STA) > $(FAULT_DIR)/flat_scan_free.log 2>&1; test $$? -ne 0
+	grep -q "FLAT TIMING FAIL (fast func): .* scan flops whose SE is not held at 0 in function mode" $(FAULT_DIR)/flat_scan_free.log
 	python3 tests/cases/scan_chain_fault.py sts_top 0 skip $(FAULT_DIR)/sts_top_skip.v \
 	  --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST)
 	python3 scripts/scan_shift.py sts_top 8 --netlist $(FAULT_DIR)/sts_top_skip.v --netlist $(SCAN_LANE_NETLIST) \

@@ -179,6 +179,46 @@ step sdc {
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Scan inputs in function mode
+# ----------------------------------------------------------------------------
+
+# Function mode holds scan_en at 0 by case analysis. The kit's scan flops
+# check SI against the clock with no condition on SE, so without this step a
+# scan hop (a lane's last flop into the next lane's first, scan_in into a
+# lane) is timed in function mode as if SI could capture, which it cannot
+# while SE is 0. Each SI pin whose flop has SE at a constant 0 under the
+# mode's constants is taken off function timing by a false path, and that
+# constant is the proof: a scan flop whose SE is not held at 0 fails the
+# check. The shift sessions time every SI pin.
+if {$mode eq "func"} {
+  set si_pins {}
+  set free    {}
+  foreach pin [get_pins -hierarchical -quiet */SI] {
+    set name [get_full_name $pin]
+    set enable [get_pins -quiet [string range $name 0 end-2]SE]
+    if {$enable eq ""} {
+      fail "scan input $name has no SE pin beside it"
+    }
+    if {[sta::pin_sim_logic_value $enable] eq "0"} {
+      lappend si_pins $pin
+    } else {
+      lappend free $name
+    }
+  }
+  if {[llength $free] > 0} {
+    fail "[llength $free] scan flops whose SE is not held at 0 in function mode, first [lindex $free 0]"
+  }
+  if {[llength $si_pins] == 0} {
+    fail "no scan input found"
+  }
+  set_false_path -to $si_pins
+  set scan_note "function mode: [llength $si_pins] scan inputs with SE held at 0 taken off timing"
+  puts $scan_note
+} else {
+  set scan_note "shift mode: every scan input timed"
+}
+
+# ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
 
@@ -238,6 +278,7 @@ puts $channel "flat timing of sts_top, corner $corner, mode $mode"
 puts $channel "top     $top_netlist $top_spef"
 puts $channel "lane    $lane_netlist $lane_spef"
 puts $channel "sdc     $sdc_file"
+puts $channel $scan_note
 puts $channel ""
 foreach check {setup hold} {
   puts $channel [format "%-6s wns %10s ps  tns %12s ps" $check \
