@@ -24,11 +24,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # down the middle of each north-south channel, whose rails have no other
 # strap. Over a lane the same pairs are the stubs to its M6 supply pins.
 set lane_pitch [ord::dbu_to_microns [expr {[lindex [lane_box 1] 0] - [lindex [lane_box 0] 0]}]]
-set west_gap   [ord::dbu_to_microns [lindex [lane_box 0] 0]]
-set m7_width   0.544
-set m7_spacing 0.544
+set m7_width   $floorplan(m7_width)
+set m7_spacing $floorplan(m7_space)
 set m7_pitch   [expr {$lane_pitch / 10.0}]
-set m7_offset  [expr {$west_gap / 2.0 - $m7_width - $m7_spacing / 2.0}]
+set m7_offset  [lindex [supply_pairs] 0 0]
 
 # M8 and M9 carry power only and are sized for the lanes' current. M8 is
 # limited to 2 um a strap, so its pairs repeat every 6.24 um. Each rail's M9
@@ -47,9 +46,13 @@ foreach m9_offset {5.0 10.0 15.0} {
 }
 
 # pdngen's default cut arrays above M6 break the deck's via spacing, so the
-# upper connections take an explicit cut pitch.
+# upper connections take an explicit cut pitch. In the stack from the rails to
+# the M7 pairs its V6 cuts stood 34 nm apart, against the deck's 45 nm
+# (V6.S.1-2-3, 35,376 markers in run 22); at a pitch of 80 nm they stand 48 nm
+# apart. The stack's V2 to V4 arrays thin from 15, 10 and 9 cuts to 7, and its
+# single V5 cut is unchanged.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
