@@ -377,8 +377,13 @@ the merge to the south edge.
 
 The ranks stand at the crossings of N, C and S with the north-south channels
 between columns 0 and 1 and between columns 2 and 3. In C a rank's registers
-fill a region of the north-south channel centred on C, and its bits leave
-the crossing half upward and half downward. In N and S each bit is a slice
+and each C bit's slice cells (the cells named for the N and S slices below)
+fill a region of the north-south channel centred on C, 54 um long at the
+rank fill of 0.35, and its bits leave the crossing half upward and half
+downward. With the registers alone in it, the placer set the C bits' gates
+in channel C just west of the first rank, where their local nets filled M2,
+M4 and M6 across one cut (157 overflowing gcells, run 25a; 5 with the gates
+in the region, run 25e). In N and S each bit is a slice
 of five cells in one row, in the order of the data: the skid register, the
 gate that it drives, the multiplexer, the output register and its inverter.
 The slices stand in six columns 6.5 um apart, centred on the north-south
@@ -397,7 +402,9 @@ the west channel.
 The command router and the event broadcast match the contract of each
 arriving port word against the eight bound contracts in the cycle it
 arrives. The binding table (136 registers) stays with the ring controller in
-the west channel. The match cones and their lane registers stand in a
+the west channel. The match cones, their lane registers and the valid
+registers beside them (``held_valid`` of the router and the broadcast) stand
+in a
 region of channel N, 50 um long, that ends 16 um west of the first rank's
 north-south channel. The table's bits then keep clear of the rank, and the
 port paths from the command pins are about 150 um shorter than with the
@@ -519,7 +526,14 @@ pins, within its 0.8%.
 At the top each lane counts its own run's power, so the eight lanes draw
 about 320 mW. The grid is sized for that current:
 
-* M7 stubs of 0.544 um, ten to a lane pitch, join the lanes' M6 pins.
+* M7 stubs of 0.544 um, ten to a lane pitch, join the lanes' M6 pins. One
+  pair runs down the middle of each north-south channel, and pins on the
+  north and south edges keep 1 um clear of each pair's nominal place, since
+  an M5 pin over the pair's via stack to the rails shorted to it (28 router
+  markers, run 22).
+* The via stack from the channel rails to the M7 pairs has a cut pitch of
+  80 nm, so that its V6 cuts stand 48 nm apart against the deck's 45 nm;
+  pdngen's default put them 34 nm apart (V6.S.1-2-3, run 22).
 * M8 straps of 2 um stand in pairs every 6.24 um, since M8 takes at most
   2 um a strap.
 * Each rail's M9 is a group of three 2 um straps, 5 um apart, on the bump

@@ -676,3 +676,80 @@ this folder.
      - \-
      - not recorded
      - 31,641 at global route
+   * - top
+     - ``make top-groute THREADS=8`` on run 16's lane (run 25a)
+     - 134adde (branch ``run25a``)
+     - global route with repair
+     - +5.3
+     - 0
+     - +10.2 / +14.4
+     - 157 gcells
+     - \-
+     - 4,496
+     - 25,114 / 30,659 / 31,429
+   * - top
+     - ``make top-groute THREADS=8`` on run 16's lane (run 25b), 30% slew margin
+     - 6ff9afe (branch ``run25``)
+     - global route with repair
+     - -14.1
+     - -61.5
+     - +5.8 / +14.4
+     - 170 gcells
+     - \-
+     - 4,537
+     - 25,114 / 30,659 / 31,649
+   * - top
+     - ``make top-groute THREADS=8`` on run 16's lane (run 25c)
+     - cae4238 (branch ``run25c``)
+     - global route with repair
+     - +6.8
+     - 0
+     - +10.7 / +14.8
+     - 9 gcells
+     - \-
+     - 4,531
+     - 25,250 / 30,963 / 31,694
+   * - top
+     - ``make top-groute THREADS=8`` on run 16's lane (run 25d)
+     - 35ec312 (branch ``run25d``)
+     - global route with repair
+     - +9.8
+     - 0
+     - +10.5 / +12.2
+     - 7 gcells
+     - \-
+     - 4,516
+     - 25,234 / 30,897 / 31,599
+   * - top
+     - ``make top-final THREADS=8`` on run 16's lane (run 25e), signed off for slack alone; the rest read from run 25g's sign-off
+     - 1ae4cef (flow of d99831b)
+     - final after 8 route iterations and the swap round; setup met and hold at SS and TT missed at sign-off
+     - -9.1
+     - -33.5
+     - +20.9 / +1.1
+     - 5 gcells
+     - 0 (router)
+     - 4,572
+     - 25,224 / 31,237 / 31,919
+   * - top
+     - ``make top-groute THREADS=8`` on run 25e's tree (run 25f), 15% slew margin on the last repair
+     - 34812e5 (branch ``run25f``)
+     - global route with repair
+     - +8.5
+     - 0
+     - +16.1 / +8.0
+     - 6 gcells
+     - \-
+     - 4,575
+     - 25,224 / 31,237 / 31,930
+   * - top
+     - ``make top-final THREADS=8`` from run 25e's swap round (run 25g), signed off whole
+     - 92d7e0b (branch ``run25g``)
+     - final with six clock gates in SLVT; SIGNOFF FAIL, hold at FF -39.8 ps
+     - +6.8 (final extraction)
+     - 0
+     - -12.6 / -39.8
+     - 5 gcells
+     - 0 (router)
+     - 4,572
+     - 25,224 / 31,237 / 31,919

@@ -12,7 +12,7 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 ![Routed lane](doc/images/sts_lane_final.png)
 
 The routed lane above (run 16) and the top (`doc/images/sts_top_final.png`,
-run 22) are drawn by `flow/image.py` from their final databases: macros in
+run 25e) are drawn by `flow/image.py` from their final databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
@@ -37,6 +37,13 @@ the stream split by clock-gate group. Its crossings no longer overflow, its
 route was run to 20 iterations, and its sign-off meets slack and IR drop;
 routing, DRC and LVS stay open at pins on the die's edge, with port skew of
 one `core_clk` register and 50 slew pins (runs record 18).
+Run 25e (top, built at 1ae4cef, the flow of d99831b, on run 16's lane) keeps
+the edge pins clear of the grid's M7 pairs, puts the router's valid register
+in the match region and each C bit's gates in the first rank's region, and
+gives the grid's V6 cuts a pitch of their own. Its route ended with no
+marker in 8 iterations, and at sign-off routing, DRC, port skew, IR drop and
+setup pass; hold on one stream input (-28.2 ps at TT), one LVS short and 41
+slew pins stay open (runs record 19).
 What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
@@ -63,58 +70,63 @@ with `--only` on the same databases (runs record 16).
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| core clock, top | 900 MHz | sign-off: setup +6.0 ps at SS, hold +1.9 ps at FF, 22,216 timed endpoints; flow: setup +5.0 ps at global route, -45.7 ps routed, +5.4 ps after 62 threshold swaps | run 22, ddfa58c |
+| core clock, top | 900 MHz | sign-off: setup +6.5 ps at SS, 22,216 timed endpoints; hold -12.6 ps at SS and -28.2 ps at TT on `feed_out_tready` into `u_feed_rank1/in_tready`, FF passes; flow: setup +8.5 ps at global route, -48.8 ps routed, -9.1 ps after 55 threshold swaps | run 25e, 1ae4cef |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
-| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,254 placed, 30,884 after the tree, 31,635 routed | run 22 |
+| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,224 placed, 31,237 after the tree, 31,919 routed | run 25e |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
-| channel use (R8) | the channels route | 4 overflowing gcells at global route (951 in run 20), no channel over capacity; detailed route from 10,711 to 29 violations in 20 iterations, 28 of them at edge pins over a supply stack | run 22 |
-| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.9% | run 16; run 22 |
+| channel use (R8) | the channels route | 5 overflowing gcells at global route (951 in run 20), channel C at most 94.0% on a cut; detailed route from 10,564 to 0 violations in 8 iterations (52 min on 8 threads) | run 25e |
+| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.9% | run 16; run 25e |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
-| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: clock slew 42.8 ps at TT; port skew of `feed_clk` and `ring_clk` within bound; `core_clk` 91.2 ps at SS against 55.55 ps at `u_cmd_router/held_valid` (6 of 169 port registers over) | run 22 |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: every clock's port registers within bound at every corner (`core_clk` 46.2 ps at SS against 55.55, `feed_clk` 36.8 ps against 62.05); clock slew 43.4 ps at TT | run 25g's database (run 25e's layout) |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
-| power, top | each lane at its own run's power | 337.03 mW, of which the eight lanes count 320.7 mW | run 22 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top 1.61% VDD (10.1 mV, at the lane centres), 1.53% VSS (at the first rank's `feed_clk` gates in channel S) | run 16; run 22 |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.2% on M6, 4,628 nets); top FAIL on M7 (C -14.2%, 392 nets), M2 to M6 within 7.1% | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 22 |
-| stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (placement 60.2 ps against 60, tree 3.3 against 35, global route 0.4 against 15) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 22 |
+| power, top | each lane at its own run's power | 336.9 mW, of which the eight lanes count 320.7 mW | run 25g's database (run 25e's layout) |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top 1.61% VDD (10.1 mV, at the lane centres), 1.62% VSS (10.2 mV, at the first rank's `feed_clk` gates in channel S) | run 16; run 25g's database (run 25e's layout) |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS (worst C +7.2% on M6, 4,628 nets); top FAIL on M7 (C -14.6%, 387 nets), M2 to M6 within 8% | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 25e |
+| stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (global route 17.6 ps from the final WNS of -9.1 ps, against 15; placement 34.3 against 60, tree 28.2 against 35) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 25e |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL with 22 checks passed: routing (29 markers), DRC (edge pins and the grid's V6 arrays), LVS (5 shorts), clocks (`core_clk` port skew) and electrical (50 slew pins) open, and slack, IR drop and record failing only because their rows were still listed (runs record 18) | lane run 16 at 5d709b9; top run 22 at ddfa58c |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL with 23 checks passed: slack (hold on one stream input), LVS (1 short) and electrical (41 slew pins) open, and routing, DRC and clocks failing only because their rows were still listed (runs record 19) | lane run 16 at 5d709b9; top run 25g's database (run 25e's layout with six clock gates in SLVT) at d99831b's configuration, slack of run 25e itself with `--only slack` |
 
 ## Open work
 
-- Top routing, DRC and LVS: 28 of run 22's 29 router markers lie where the
-  command, event, release and scan pins on M5 at the north and south edges
-  meet the via stacks that join the channel rails to the M7 supply pair in
-  the middle of a north-south channel. The pins are placed before the grid
-  and nothing keeps them off its columns. Branch `run24` (0475fd5) keeps
-  them 1 um clear of each pair, together with the two changes below, and
-  reached global route with 170 overflowing gcells in C and N west of the
-  first rank, not yet read (runs record 18). The remaining marker is one M5
-  short in the second rank.
-- Top DRC: V6.S.1-2-3 breaks about 35,000 times in the via arrays between
-  the channel rails and the M7 pairs (`add_pdn_connect -layers {M2 M7}`,
-  default cut pitch). Run 17 broke it as often; the pending row of run 17
-  listed only the four largest rules.
-- Top port skew: `u_cmd_router/held_valid` stands among the first rank's N
-  slices, outside the match region that holds its lane registers, and is
-  clocked 91.2 ps after the mean of the `core_clk` port registers at SS.
-  It belongs in the match region with `u_evt_broadcast/held_valid`.
-- Top slew: 50 pins over 320 ps at SS after the route, on nets within the
-  limit at global route. Repair at global route takes no slew margin yet.
-- Top IR drop: the worst VSS node is the first rank's `feed_clk` gates on
-  the top row of channel S (1.53%, run 22). Flanking M7 pairs at the lane
-  centres and bump columns moved by 12 um took VDD to 1.32% but VSS to
-  1.96% at those gates (run 23), and were withdrawn (runs record 18).
-- Flat timing, the top's M7 RC fit and the top's stage margins: see the own
-  checks above. A refit of the M7 estimate changes the technology set-up of
-  both levels and so waits for a rebuild of both.
-- No clean `make -j2 signoff` has run on the flow of ddfa58c: runs 21 to 23
-  ran in work trees holding run 16's lane.
+- Top hold: `feed_out_tready` into `u_feed_rank1/in_tready` misses by
+  12.6 ps at SS and 28.2 ps at TT (run 25e). The SDC sets the stream's
+  input delays from the `feed_clk` register nearest the mean arrival, and at
+  sign-off, one corner at a time, that is `u_feed_rank0/in_tready`, 119.4 ps
+  at TT before the capturing register in the second rank. The flow's
+  sessions load both corners, take another reference and time the path as
+  met, so no stage repaired it. Slower flavours on the path's three data
+  cells leave TT 3.9 ps short (an `sta` session with one corner loaded), so
+  the fix needs a delay cell added on the routed top or a reference for the
+  stream's input delays that matches the capturing registers.
+- Top slew: 41 pins over 320 ps at SS after the route, worst 461.8 ps in the
+  second rank, on nets within the limit at global route; the estimate's M7
+  capacitance is 14.6% under extraction. A 30% slew margin at global route
+  cost 19 ps of setup and a 15% margin on the last repair reached 8 nets
+  (runs 25b and 25f). A round that buffers on the routed top and routes the
+  changed nets again exists as a trial on branch `slew-round` (eed41d3); its
+  route took about 1 h 15 min and its reports were not reached.
+- Top LVS: one short, `cfg_data[31:16][18]` to `net12861` (run 25e).
+- Top setup in the flow: the route and swap round left six gating checks
+  of the first rank's output gates at -9.1 ps with the flow's extraction,
+  while sign-off reads setup +6.5 ps. Moving those six gates to SLVT (branch
+  `run25g`, 92d7e0b) met setup in the flow but took FF hold on the stream
+  input above from passing to -39.8 ps at sign-off, so it is not in the
+  flow.
+- Flat timing: the same hold path, and setup -0.2 ps at SS on `cmd_data[87]`
+  into `u_cmd_router/held_lane[3]`; the SI pins and `lane_reset_n` paths no
+  longer miss (run 25e).
+- The top's M7 RC fit (-14.6%) and the top's stage margin at global route
+  (17.6 ps against 15, from the flow's final WNS of -9.1 ps): a refit of
+  the M7 estimate changes the technology set-up of both levels and so waits
+  for a rebuild of both.
+- No clean `make -j2 signoff` has run on the flow of d99831b: runs 25a to
+  25g ran in work trees holding run 16's lane.
 
 ## Use
 
@@ -252,9 +264,9 @@ The project's own checks beside the sign-off command:
 | check | result | run |
 |---|---|---|
 | scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 16 |
-| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 22 |
+| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 25e |
 | four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` at 6ef795f |
-| flat timing | FAIL: setup -51.7 ps at SS in func (scan hops from `u_lane3` to `u_lane4` and `scan_in` into `u_lane0` through the SI arc, and `u_reset_sync/lane_reset_n` into `u_lane3` at -16.2 ps), hold +8.9 ps at SS and +1.9 ps at FF; shift passes at both corners | `make flat-timing` on run 22 |
-| RC correlation | lane PASS (worst C +7.2% on M6); top FAIL on M7 C (-14.2%) | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 22 |
-| stage margins | lane PASS; top FAIL (placement 60.2 ps from the final WNS, against 60) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 22 |
-| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`) | fa237c4; 6669887 |
+| flat timing | FAIL: hold -12.6 ps at SS (func and shift) and -39.8 ps at FF (shift) on `feed_out_tready` into `u_feed_rank1/in_tready`; setup -0.2 ps at SS in func on `cmd_data[87]`; fast func passes. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 25e |
+| RC correlation | lane PASS (worst C +7.2% on M6); top FAIL on M7 C (-14.6%) | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 25e |
+| stage margins | lane PASS; top FAIL (global route 17.6 ps from the final WNS, against 15) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 25e |
+| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`); the new flat-timing case with `scan_en` free was run alone, on run 22's databases, and failed as it must | fa237c4; 6669887; c5a180a |
