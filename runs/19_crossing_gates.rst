@@ -226,7 +226,11 @@ of run 22 still listed:
 
 Port skew now passes at every corner (``core_clk`` 46.2 ps at SS against
 55.55 ps, ``feed_clk`` 36.8 ps against 62.05 ps), clock slew is 43.4 ps at
-TT. The DRC markers list no V6.S.1-2-3 (35,376 in run 22) and none of the
+TT. The one LVS short joins ``cfg_data[31:16][18]``, which leaves
+``u_lane0/cfg_out_data[2]``, to ``net12861``, which enters
+``u_lane0/cfg_in_data[14]`` at (110.4, 293.7) um on the lane's north edge;
+the router left no marker there, and the short was not read further. The
+DRC markers list no V6.S.1-2-3 (35,376 in run 22) and none of the
 deck's judged rules on its 509 windows; its 356,562 markers lie in the 18
 rules that the tool does not judge. VSS drop rose from 1.53% to 1.62%, again
 at the first rank's ``feed_clk`` gates in channel S, within 1.7%; the

@@ -111,7 +111,10 @@ with `--only` on the same databases (runs record 16).
   (runs 25b and 25f). A round that buffers on the routed top and routes the
   changed nets again exists as a trial on branch `slew-round` (eed41d3); its
   route took about 1 h 15 min and its reports were not reached.
-- Top LVS: one short, `cfg_data[31:16][18]` to `net12861` (run 25e).
+- Top LVS: one short, `cfg_data[31:16][18]` (from `u_lane0/cfg_out_data[2]`)
+  to `net12861` (into `u_lane0/cfg_in_data[14]`, whose pin is at 110.4,
+  293.7 um on the lane's north edge), which the router did not mark (run
+  25e). Not yet read.
 - Top setup in the flow: the route and swap round left six gating checks
   of the first rank's output gates at -9.1 ps with the flow's extraction,
   while sign-off reads setup +6.5 ps. Moving those six gates to SLVT (branch
