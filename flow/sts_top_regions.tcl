@@ -343,7 +343,7 @@ proc fanin_cone {inst prefix} {
 
 set match {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(cmd_router|evt_broadcast)/held_(lane|valid)} [$inst getName] -> unit]} {
+  if {[regexp {^u_(cmd_router|evt_broadcast)/held_lane} [$inst getName] -> unit]} {
     lappend match $inst {*}[fanin_cone $inst u_$unit/]
   }
 }
