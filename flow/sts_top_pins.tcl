@@ -87,16 +87,5 @@ set_io_pin_constraint -pin_names [port_names {^feed_(clk|rst_n)$}] \
 # 11.9 um, so pins come within 0.6 um of the die corners. A pin right on the
 # corner could not be reached by detailed routing (DRT-0255 on
 # feed_out_tdata[387]).
-# The grid joins the top and bottom rows' rails to each M7 pair through a via
-# stack, and pins on M5 over a stack shorted to it (28 of run 22's 29 router
-# markers). pdngen snaps the pairs by up to 0.3 um from their nominal place,
-# so pins keep 1 um clear of each nominal pair on those edges.
-set excluded {}
-foreach pair [supply_pairs] {
-  lassign $pair low high
-  foreach edge {top bottom} {
-    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$low - 1.0}] [expr {$high + 1.0}]]
-  }
-}
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0.6 \
-  -min_distance 1 -min_distance_in_tracks {*}$excluded
+  -min_distance 1 -min_distance_in_tracks
