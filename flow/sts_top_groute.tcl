@@ -63,8 +63,14 @@ pad_scan_hops $route(scan_hold_margin) $route(scan_pad_cell)
 repair_hold $route(hold_margin)
 
 # Two drivers came out of timing repair just over the slew limit, so slew
-# and load are repaired once more.
-repair_design
+# and load are repaired once more. Routed, the top's nets carry more load
+# than this estimate gives (M7 capacitance 14.2% over the fit in run 22's
+# correlation), and 50 pins that met the limit here missed it at sign-off,
+# up to 36% over. This last repair keeps a margin that covers the M7 error;
+# taken at the first repair (30%) it cost 19 ps of setup that timing repair
+# did not win back (run 25b).
+set final_slew_margin 15
+repair_design -slew_margin $final_slew_margin
 
 # Repair cells are legalised and their nets routed again. Every call of
 # global_route sets the pass count and the congestion switch anew. Without
