@@ -196,13 +196,24 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
 	$(TOP_TREE_ENV) $(OPENROAD) flow/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/6_eco.log; exit 1; }
 
+# Clock gates at the end of failing setup checks move to SLVT, which the
+# shared swap round does not do.
+
+$(TOP_DIR)/6_gates.hash: FORCE $(TOP_DIR)/6_eco.odb $(TOP_VIEWS)
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_gates.tcl $(TOP_TREE_INPUTS) \
+	  $(TOP_DIR)/6_eco.odb
+
+$(TOP_DIR)/6_gates.odb: $(TOP_DIR)/6_gates.hash
+	$(TOP_TREE_ENV) $(OPENROAD) flow/sts_top_gates.tcl > $(TOP_DIR)/6_gates.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/6_gates.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_eco.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_gates.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_LANE_GDS)" flow/sts_top_final.tcl flow/image.tcl \
-	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_eco.odb
+	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_gates.odb
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash
 	$(TOP_TREE_ENV) LANE_GDS="$(TOP_LANE_GDS)" $(OPENROAD) flow/sts_top_final.tcl \
