@@ -319,8 +319,9 @@ What went unchecked
   electrical of run 25e's layout are read from run 25g's run, whose layout
   differs in the flavour of six clock gates.
 * The DRC deck ran on 509 of the die's 2,542 windows.
-* ``make own-check-faults`` was not run whole after the new flat-timing case
-  joined it; that case ran alone on run 22's databases.
+* ``make own-check-faults`` ran whole on run 25e after the new flat-timing
+  case joined it: every own check failed on its bad input. The correlation
+  faults (``make correlation-check-faults``) were not run again.
 * Runs 25a to 25d and 25f stopped at global route; no run of this record
   started from an empty build folder, and each held run 16's lane.
 * Why sign-off reads setup +6.5 ps where the flow's extraction reads -9.1

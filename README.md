@@ -272,4 +272,4 @@ The project's own checks beside the sign-off command:
 | flat timing | FAIL: hold -12.6 ps at SS (func and shift) and -39.8 ps at FF (shift) on `feed_out_tready` into `u_feed_rank1/in_tready`; setup -0.2 ps at SS in func on `cmd_data[87]`; fast func passes. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 25e |
 | RC correlation | lane PASS (worst C +7.2% on M6); top FAIL on M7 C (-14.6%) | `make lane-rc-correlation` on run 16; `make top-rc-correlation` on run 25e |
 | stage margins | lane PASS; top FAIL (global route 17.6 ps from the final WNS, against 15) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 25e |
-| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`); the new flat-timing case with `scan_en` free was run alone, on run 22's databases, and failed as it must | fa237c4; 6669887; c5a180a |
+| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 25e at 171bd98 (the scripts of d99831b); 6669887 |
