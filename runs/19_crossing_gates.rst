@@ -248,9 +248,12 @@ measured.
          (and the same two in shift)
    figures: setup_slack_ns=0.006525 hold_slack_ns=-0.028216
 
-Setup passes at every corner (+6.5 ps at SS) where the flow read -9.1 ps:
-sign-off times the gating checks differently from the flow's extraction,
-which was not read further. Hold at FF passes. In the report, the input
+Setup passes at every corner (+6.5 ps at SS) where the flow read -9.1 ps,
+for the same reason as the hold miss below: at SS sign-off counts
+``feed_in_tvalid``'s input delay from ``u_feed_rank0/in_tready``'s clock
+(696.1 ps), the flow's session from ``u_feed_rank1/out_tdata[318]``'s
+(738.6 ps), so the gating check of ``g_group[1].u_out_gate`` reads +33.4 ps
+at sign-off against -9.1 ps in the flow. Hold at FF passes. In the report, the input
 delay of ``feed_out_tready`` counts from ``u_feed_rank0/in_tready``'s clock
 (466.4 ps at TT) and the capturing ``u_feed_rank1/in_tready`` is clocked at
 585.8 ps. The flow's sessions, with both corners loaded, take another
@@ -324,5 +327,7 @@ What went unchecked
   faults (``make correlation-check-faults``) were not run again.
 * Runs 25a to 25d and 25f stopped at global route; no run of this record
   started from an empty build folder, and each held run 16's lane.
-* Why sign-off reads setup +6.5 ps where the flow's extraction reads -9.1
-  ps on the gating checks was not read.
+* The flow's timing sessions load both corners, so the SDC's
+  ``at_mean_arrival`` picks one reference register for both, while sign-off
+  picks one a corner. Which stages this misleads beyond the stream's ports
+  was not read.

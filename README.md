@@ -117,7 +117,10 @@ with `--only` on the same databases (runs record 16).
   25e). Not yet read.
 - Top setup in the flow: the route and swap round left six gating checks
   of the first rank's output gates at -9.1 ps with the flow's extraction,
-  while sign-off reads setup +6.5 ps. Moving those six gates to SLVT (branch
+  while sign-off reads setup +6.5 ps. The gap is the same reference: at SS
+  sign-off counts `feed_in_tvalid`'s input delay from a register clocked
+  42.5 ps before the flow's reference, so the flow's stages repair the
+  stream's port paths against other figures than sign-off's. Moving those six gates to SLVT (branch
   `run25g`, 92d7e0b) met setup in the flow but took FF hold on the stream
   input above from passing to -39.8 ps at sign-off, so it is not in the
   flow.
