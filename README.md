@@ -90,7 +90,7 @@ with `--only` on the same databases (runs record 16).
 | stage margins | each stage within its recorded margin | lane PASS (gaps 10.5, 8.8, 0.7 ps); top FAIL (global route 17.6 ps from the final WNS of -9.1 ps, against 15; placement 34.3 against 60, tree 28.2 against 35) | `make lane-stage-margins` on run 16; `make top-stage-margins` on run 25e |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL with 23 checks passed: slack (hold on one stream input), LVS (1 short) and electrical (41 slew pins) open, and routing, DRC and clocks failing only because their rows were still listed (runs record 19) | lane run 16 at 5d709b9; top run 25g's database (run 25e's layout with six clock gates in SLVT) at d99831b's configuration, slack of run 25e itself with `--only slack` |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed (runs record 15); top SIGNOFF FAIL with 23 checks passed: slack failed (hold on one stream input, since listed in `signoff/pending`), LVS (1 short) and electrical (41 slew pins) open, and routing, DRC and clocks failing only because their rows were still listed (runs record 19) | lane run 16 at 5d709b9; top run 25g's database (run 25e's layout with six clock gates in SLVT) at d99831b's configuration, slack of run 25e itself with `--only slack` |
 
 ## Open work
 
@@ -120,8 +120,8 @@ with `--only` on the same databases (runs record 16).
   while sign-off reads setup +6.5 ps. The gap is the same reference: at SS
   sign-off counts `feed_in_tvalid`'s input delay from a register clocked
   42.5 ps before the flow's reference, so the flow's stages repair the
-  stream's port paths against other figures than sign-off's. Moving those six gates to SLVT (branch
-  `run25g`, 92d7e0b) met setup in the flow but took FF hold on the stream
+  stream's port paths against other figures than sign-off's. Moving those
+  six gates to SLVT (branch `run25g`, 92d7e0b) met setup in the flow but took FF hold on the stream
   input above from passing to -39.8 ps at sign-off, so it is not in the
   flow.
 - Flat timing: the same hold path, and setup -0.2 ps at SS on `cmd_data[87]`
