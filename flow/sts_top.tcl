@@ -40,6 +40,17 @@ set place(match_gap)      16.0
 set place(match_length)   50.0
 set place(scan_not_last)  {stage_first}
 set place(hop_buffer)     BUFx4f_ASAP7_75t_L
+# The stream bits between the ranks are buffered at this length before any
+# other repair. In run 26b, 17 of the 20 nets whose loads missed the 320 ps
+# slew limit at SS were such bits, each the last of three BUFx3 stages from
+# the first rank, 157 to 196 um long (half perimeter); no net under 157 um
+# missed but one of fanout 126. With the extraction's 5.2 kOhm and 35 fF on
+# one such net, sign-off read 448 ps at its far end where the placement
+# estimate read 197 ps and the global-route estimate 243 ps, so repair on an
+# estimate let them pass. At 120 um the slowest corner's far-end slew on M2
+# scales to about 240 ps. The bits have over 600 ps of setup slack, so the
+# stages that a shorter spacing adds cost nothing that binds.
+set place(stream_wire)    120
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -91,7 +102,7 @@ set route(hold_margin)            10
 # global-route figure (run 15).
 set route(scan_hold_margin)       30
 set route(scan_pad_cell)          HB1xp67_ASAP7_75t_R
-set route(end_iteration)          20
+set route(end_iteration)          64
 set route(fill_cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set route(lane_margin)            2.0
 

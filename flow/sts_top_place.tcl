@@ -12,6 +12,77 @@ load_constraints
 remove_buffers
 
 # ----------------------------------------------------------------------------
+# Supply stack columns
+# ----------------------------------------------------------------------------
+
+# Down each north-south channel the M7 pair drops a via stack onto every rail,
+# whose M2 to M4 pads block M3 along the pair's width at every row. A signal
+# that reaches a pin under that column on M3 meets a pad at the next rail: in
+# run 26 the scan-enable branch of u_feed_rank1's skid registers, with pins at
+# x = 602.2 to 606.6 um, ended its route with 3 M3 spacing markers against
+# the VSS stacks at x = 606.3 um. Beside the lanes, where the column runs
+# along the channel with the signals, cells are kept clear of it by one site
+# on each side, by placement blockages that join after global placement
+# (below). In the east-west channels the column crosses the signals'
+# direction and is left open.
+
+# Via stack columns of the M7 pairs in the north-south channels, beside each
+# lane row, as {x_low y_low x_high y_high} in dbu: the x extent of the pair's
+# M7 straps as built (pdngen snaps them from their nominal place), widened by
+# one site on each side.
+proc supply_columns {} {
+  set block [ord::get_db_block]
+  set site  [ord::microns_to_dbu 0.054]
+  set lanes {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend lanes [lane_box $lane]
+  }
+  set spans {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set over_lane 0
+        foreach lane $lanes {
+          if {[$box xMax] > [lindex $lane 0] && [$box xMin] < [lindex $lane 2]} {
+            set over_lane 1
+          }
+        }
+        if {!$over_lane} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  if {[llength $spans] == 0} {
+    error "place: no M7 supply strap in a north-south channel"
+  }
+  # A pair's two straps stand one strap width apart: merge spans that close
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] > 0 && $low - [lindex $merged end 1] <= [ord::microns_to_dbu 1.0]} {
+      lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  set columns {}
+  foreach span $merged {
+    lassign $span low high
+    foreach row {0 4} {
+      lassign [lane_box $row] lane_x0 y_low lane_x1 y_high
+      lappend columns [list [expr {$low - $site}] $y_low [expr {$high + $site}] $y_high]
+    }
+  }
+  return $columns
+}
+
+set stack_columns [supply_columns]
+
+# ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
 
@@ -48,6 +119,16 @@ foreach group [[ord::get_db_block] getGroups] {
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# The stack columns become placement blockages only now. The global placer
+# counts every blockage as fixed area inside each region, wherever it lies
+# (the regions' utilisation read -13 to -36%, and the placer diverged with
+# GPL-0305), so it places without them, and legalisation moves the cells
+# under a column out to its sides.
+foreach box $stack_columns {
+  odb::dbBlockage_create [ord::get_db_block] {*}$box
+}
+puts "stack columns [llength $stack_columns] blockages"
 
 # The stream's bit slices were fixed for global placement only, so that
 # repair may resize their cells and legalisation may then move them.
@@ -122,6 +203,66 @@ estimate_parasitics -placement
 # alone. Its fanout tree is built with the case lifted.
 unset_case_analysis [get_ports $design(scan_enable)]
 buffer_ports -inputs -outputs
+
+# The stream bits from the first rank into the second are repaired first, at
+# the wire length of place(stream_wire), with every other net held by
+# dont_touch for that call (see the setting for the reason). Timing-driven
+# global placement has already buffered them, so each bit is the chain of
+# nets from its driver in the first rank through buffers to the second.
+proc stream_chain {net} {
+  set nets    [list $net]
+  set reached 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match u_feed_rank1/* [$inst getName]]} {
+      set reached 1
+    } elseif {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [stream_chain [$output getNet]] more more_reached
+          lappend nets {*}$more
+          set reached [expr {$reached || $more_reached}]
+        }
+      }
+    }
+  }
+  return [list $nets $reached]
+}
+set stream_bits 0
+set stream {}
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match u_feed_rank0/* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [stream_chain $net] nets reached
+  if {$reached} {
+    incr stream_bits
+    foreach chain_net $nets {
+      dict set stream [$chain_net getName] 1
+    }
+  }
+}
+if {$stream_bits < 577} {
+  error "place: $stream_bits stream bits between the ranks, expected the 577 beat bits at least"
+}
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $stream [$net getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "stream bits between the ranks $stream_bits, [dict size $stream] nets"
+repair_design -max_wire_length $place(stream_wire)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 repair_design
 read_sdc $::env(SDC_FILE)
 

@@ -315,9 +315,20 @@ foreach {rank west_lane east_lane} {0 0 1 1 2 3} {
   if {[llength $members($rank,C)] == 0} {
     error "regions: no registers of u_feed_rank$rank in channel C"
   }
+  # The stack column beside the lanes (sts_top_place.tcl) takes part of the
+  # region's width, so the depth is taken over the width left beside it.
+  set free [expr {$x_high - $x_low}]
+  set spans [lsort -unique [lmap column $stack_columns {list [lindex $column 0] [lindex $column 2]}]]
+  foreach span $spans {
+    lassign $span column_low column_high
+    set overlap [expr {min($x_high, $column_high) - max($x_low, $column_low)}]
+    if {$overlap > 0} {
+      set free [expr {$free - $overlap}]
+    }
+  }
   set size  [expr {$area($rank,C) / $place(rank_fill)}]
   lassign [channel_band C] low high
-  set depth [expr {round($size / ($x_high - $x_low))}]
+  set depth [expr {round($size / $free)}]
   set y_low [expr {($low + $high - $depth) / 2}]
   make_region feed_rank${rank}_C \
     [list [list $x_low $y_low $x_high [expr {$y_low + $depth}]]] $members($rank,C)
