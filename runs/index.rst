@@ -786,3 +786,58 @@ this folder.
      - 2 (router)
      - 4,586.5
      - 25,230 / 31,333 / 32,042
+   * - lane
+     - ``make lane-views THREADS=8`` on the refitted estimate (run 27)
+     - 3c57736 (lane files as at f716bb0)
+     - final after the swap round; repeats run 26, views byte for byte
+     - +15.8
+     - 0
+     - +28.5 / +8.1
+     - \-
+     - 0 (router)
+     - 7,503.9
+     - 45,842 / 53,203 / 56,533
+   * - top
+     - experiment outside make on run 26b's floorplan, 6 threads (run 27a)
+     - working files after f716bb0: 150 um wire length on every net
+     - global route
+     - -30.2
+     - -181.5
+     - +14.3 / +2.7
+     - 33 gcells
+     - \-
+     - 4,743.5
+     - 25,688 / 31,642 / 32,638
+   * - top
+     - experiment outside make on run 26b's floorplan, 6 threads (run 27b)
+     - 3c57736's flow
+     - global route, then stopped in detailed route
+     - +10.3
+     - 0
+     - +10.2 / +10.5
+     - 21 gcells
+     - \-
+     - 4,683.2
+     - 25,855 / 31,825 / 32,608
+   * - top
+     - ``make top-final THREADS=8`` (run 27)
+     - 3c57736
+     - final after the route's last pass and the swap round; SIGNOFF FAIL (routing, LVS, slack on hold, clocks, IR; slew open)
+     - +6.3
+     - 0
+     - -12.7 / -7.7
+     - 21 gcells
+     - 2 (router)
+     - 4,683.2
+     - 25,855 / 31,825 / 32,608
+   * - top
+     - experiment outside make on run 26b's floorplan, 4 threads (run 27c)
+     - 3c57736's flow without the stream bits' wire length
+     - global route
+     - +5.7
+     - 0
+     - +10.3 / +10.3
+     - 24 gcells
+     - \-
+     - 4,596.5
+     - 25,215 / 31,326 / 32,099

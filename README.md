@@ -11,8 +11,8 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 
 ![Routed lane](doc/images/sts_lane_final.png)
 
-The routed lane above (run 16, repeated by run 26) and the top
-(`doc/images/sts_top_final.png`, run 26b) are drawn by `flow/image.py` from their final databases: macros in
+The routed lane above (run 16, repeated by runs 26 and 27) and the top
+(`doc/images/sts_top_final.png`, and its placement in `doc/images/sts_top_place.png`, run 27) are drawn by `flow/image.py` from their databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
@@ -54,6 +54,16 @@ pass, and the top fails on 3 router markers, with 49 slew pins open; every
 own check passes but the top's RC correlation (runs record 20). The make run
 itself stopped at a slew round that was then taken out of the flow, so no
 uninterrupted `make -j2 signoff` has run on the present flow.
+Run 27 (top, built at 3c57736 on a lane that repeated run 26) takes the
+refitted RC estimate into both levels, keeps cells clear of the M7 pairs'
+via stack columns in the north-south channels, and buffers the stream bits
+between the ranks at 120 um. Its route no longer meets the stack column,
+no stream bit is over the slew limit, and the top's RC correlation and
+every other own check run on it pass; but at sign-off it fails on more
+items than run 26b: one M6 short at `u_lane1`'s west edge (routing and
+LVS), hold at SS and FF, port skew of one `core_clk` register, VSS drop
+and slew on high-fanout nets (runs record 21). Run 26b stays the best
+sign-off result of the top; the flow on the main line is run 27's.
 What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
@@ -83,48 +93,58 @@ with `--only` on the same databases (runs record 16).
 | core clock, top | 900 MHz | sign-off: setup +5.2 ps at SS (`cmd_data[89]` into `u_cmd_router/held_lane[3]`), hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF, both modes, 22,216 timed endpoints; flow: setup +7.6 ps at global route, -45.7 ps routed, +5.2 ps after 126 threshold swaps | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
-| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,230 placed, 31,333 after the tree, 31,959 routed | run 26 |
+| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 31,825 after the tree, 32,608 routed (run 26: 25,230, 31,333, 31,959) | run 27 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
-| channel use (R8) | the channels route | 9 overflowing gcells at global route (951 in run 20), 7 of them in channel N on M2 (peak 101.9%); detailed route from 10,715 to 3 violations in 20 iterations (55 min on 8 threads), M3 spacing to VSS in channel 23 | run 26 |
-| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.9% | run 16; run 26b |
+| channel use (R8) | the channels route | 21 overflowing gcells at global route (run 26: 9; run 20: 951), on both edges of the first rank's north slices, 8 of them in channel N on M2 (peak 101.9%); detailed route from 10,434 to 2 violations in its 60 passes (61 min 50 s on 8 threads), an M6 short at `u_lane1`'s west edge; run 26's 3 markers at channel 23's stack column are gone | run 27 |
+| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.8% | run 16; run 27 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
 | clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: every clock's port registers within bound at every corner (`core_clk` 42.0 ps at SS against 55.55, `feed_clk` 25.6 ps against 62.05); clock slew 39.8 ps at TT | run 26b |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
 | power, top | each lane at its own run's power | 336.9 mW, of which the eight lanes count 320.7 mW | run 26b |
 | static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top 1.61% VDD (10.1 mV, at the lane centres), 1.60% VSS (10.1 mV, at the first rank's `feed_clk` gates in channel S) | run 16; run 26b |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top FAIL on M7 (C -16.0%, 379 nets) and M3 (C +8.1%, 1,503 nets) with run 10's fit; refitted on run 26b (f716bb0), not yet built on | `make lane-rc-correlation` on run 26; `make top-rc-correlation` on run 26b |
-| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 19.6 ps from the final WNS of +5.2 ps, against 60; tree 9.5 against 35; global route 2.4 against 15) | `make lane-stage-margins` on run 26; `make top-stage-margins` on run 26b |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.2%, 376 nets; M5 C +4.3%; M3 C -1.8%); with run 10's fit it failed on M7 (C -16.0%) and M3 (C +8.1%) in run 26b | `make lane-rc-correlation` and `make top-rc-correlation` on run 27 |
+| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 13.0 ps from the final WNS of +6.3 ps, against 60; tree 18.0 against 35; global route 4.0 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 27 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
 | sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF FAIL with 25 checks passed: routing failed (3 router markers), electrical open (49 slew pins at SS), and slack and LVS failing only because their rows were still listed (runs record 20) | lane run 26 at 769533b; top run 26b at cd46080 |
 
 ## Open work
 
-- Top routing: the detailed route leaves 3 markers after its 20 iterations,
-  M3 spacing between `net15326` and VSS at x = 606.3 um, y = 175.3 to
-  176.8 um, in the north-south channel between `u_lane2` and `u_lane3`
-  (run 26). There the scan-enable branch of the second rank's skid
-  registers runs on M3 down the column of the M7 VSS strap's via stacks and
-  meets their M3 pads; keeping it clear of that column is not yet done.
-- Top slew: 49 pins over 320 ps at SS (72 at FF), worst 448.4 ps, on the
-  stream bits from the first rank's output register into the second rank
-  (run 26b). The swap round moves drivers to SLVT only. A round that
-  buffers on the routed top and routes the changed nets again (run 26c,
-  branch `slew-round-2`) brought the flow's count from 92 to 39, but the
-  nets that its 1 um halo routed again cost 28.6 ps of setup on the command
-  router's inputs and left 39 scan-enable pins over the limit, so it is not
-  in the flow. The first try of that round stopped on DRT-1231 at an
-  untouched flop's SE pin beside a new buffer.
-- Top RC correlation: M7 C -16.0% and M3 C +8.1% with run 10's fit (run
-  26b). The top's estimate is refitted on run 26b (f716bb0); the fit
-  changes the technology set-up of both levels, and no build has run on it.
-- No uninterrupted `make -j2 signoff` has run on the present flow: run 26's
-  stopped at the slew round, and run 26b's final stage and sign-off and the
-  own checks ran as separate targets on its databases.
+Each item names run 27, whose flow is the one on the main line; run 26b's
+figures are the best the top has reached.
+
+- Top routing and LVS: the route ends on 2 markers, one M6 short between
+  `u_cmd_router/net14463` and VSS at x = 213.0 to 214.1 um, y = 289.3 um,
+  1.1 um inside `u_lane1`'s west edge, which LVS reads as a short. Global
+  route overflowed 21 gcells (run 26: 9) on both edges of the first rank's
+  north slices, some of them over the lane. A run without the stream
+  buffering (27c) overflowed 24 gcells at the same places, so the cause
+  lies in the stack-column blockages or the refitted estimate, which are
+  not yet separated. Run 26b's 3 markers at channel 23's
+  stack column are gone.
+- Top hold: -12.7 ps at SS (`feed_in_tdata[304]` into the first rank's skid
+  register, 7 endpoints) and -7.7 ps at FF (ring return into
+  `u_ring_ctrl`'s scan input). Global route read +10.2 and +10.5 ps; the
+  route took more than that, and the swap round did not mend it.
+- Top slew: 137 pins over 320 ps at SS (182 at FF), worst 498 ps, on
+  high-fanout nets that the estimates read as met: one `u_rel_merge` net of
+  fanout 90 from a BUFx10 (run 26b: fanout 55 from a BUFx6f, met), nets of
+  the ring controller, and scan-enable pins of the command router's and
+  event broadcast's lane registers. The stream bits, run 26b's 49 pins, are
+  under the limit. This is the fourth attempt on slew (25b, 25f, 26c, 27);
+  the row stays in `signoff/pending` with run 26b's 49 pins as its best
+  figure.
+- Top port skew: `core_clk` 57.5 ps at SS against 55.55 ps
+  (`u_evt_broadcast/held_valid`), run 26b 42.0 ps.
+- Top IR drop: VSS 1.81% against 1.7% at a `feed_clk` gate of the first
+  rank in channel S, run 26b 1.60%.
+- No uninterrupted `make -j2 signoff` has run on the present flow: run 27's
+  lane and top were built by `make lane-views` and `make top-final`, and
+  its sign-off and own checks ran as separate targets.
 
 ## Use
 
@@ -144,8 +164,8 @@ the project's setup and floorplan checks and their fault inputs, and
 before the top's mutants joined it. With them, `make ci THREADS=8` from an empty
 build folder passed in about 1,310 s at a212430 on this machine while a
 top sign-off run shared it (the function checks took 196 s for the lane and
-691 s for the top), so CI's 20-minute aim is not shown to be met. An idle
-machine has not been timed.
+691 s for the top). The CI run on the landing of aa45ea8 passed in 1,067 s,
+within CI's 20-minute aim; an idle machine here has not been timed.
 
 The whole rebuild and sign-off of both levels is:
 
