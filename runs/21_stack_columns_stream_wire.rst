@@ -184,3 +184,68 @@ What run 27 broke or left
   in run 26b the same net had fanout 55 from a BUFx6f and passed), 24 in
   ``u_ring_ctrl`` (up to 356 ps), and scan-enable pins of the command
   router's and the event broadcast's lane registers (up to 384 ps).
+
+Sign-off of run 27
+==================
+
+``make signoff-lane THREADS=8`` signed off run 27's lane beside the top's
+route, and ``signoff run signoff/sts_top.toml -j 8`` the top, without
+``--record``: ``runs/signoff.csv`` keeps run 26b's figures, the better run.
+
+.. code-block:: text
+
+   SIGNOFF PASS sts_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   OPEN  electrical   slew/func/SS: 137 pins over; worst u_rel_merge/_09884_/A 0.498 ns (at most 0.32)
+                      slew/func/TT: 122 pins over; slew/func/FF: 182 pins over
+   FAIL  slack        hold/func/SS: -0.012718 ns, feed_in_tdata[304] to u_feed_rank0/skid_beat[304]$_DFF_P_/D; 7 of 10433 endpoints miss
+                      hold/func/FF: -0.007666 ns, chain_return_data[6]$_SDFF_PN0_/QN to u_ring_ctrl/cfg_out_data[15]$_SDFF_PN0_/SI
+   FAIL  lvs          shorts: 1 shorts: VSS to u_cmd_router/net14463 on V6 at 213.072 289.303 um
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.057496 ns (at most 0.05555), u_evt_broadcast/held_valid$_SDFF_PN0_/CLK at 0.8737, mean 0.8162
+   FAIL  ir           drop/VSS: 1.8121 % (at most 1.7), 11.4 mV at feed_clk_tap_S1_gate24_delay16730 (196.857, 11.07)
+   OPEN  routing      rules/Short/M6: 2, VSS and u_cmd_router/net14463 at 213.552 289.303 um, and the M6 blockage
+   FAIL  drc          rule/M6.AUX.3: 2 of 'M6 may not bend' at (213.04, 289.29), (214.06, 289.29)
+                      (deck on 509 of the die's 2542 windows)
+   FAIL  record       cell_area_um2: 4683.2, recorded as 4578.6 (within 91.6)
+   figures: power_mw=337.28 setup_slack_ns=0.006282 hold_slack_ns=-0.012718 timed_endpoints=22216
+   SIGNOFF FAIL sts_top (not signed off): 22 passed; failed: ir, drc, lvs, slack, clocks, record; open: routing, electrical
+
+Setup is met at every corner (+6.3 ps at SS, ``u_lane3/scan_out[1]`` into
+``u_lane4/scan_in[1]``), ``feed_clk`` port skew is 33.8 ps (62.05 allowed)
+and clock slew 59.8 ps at TT (60 allowed). The routing, LVS and DRC items
+are the one net of the router's markers. The record item fails because the
+run was not recorded. The routing and electrical checks read the pending
+rows that were listed when the run started (run 26b's), so they show OPEN.
+
+Own checks on run 27
+====================
+
+Each run as its own make target in the main work tree, after the build:
+
+.. code-block:: text
+
+   lane-scan-shift: PASS      lane-reset-xcheck: PASS    top-reset-xcheck: PASS
+   lane-rc-correlation: PASS  lane-stage-margins: PASS
+   top-stage-margins: PASS    place +19.3, cts +24.3, groute +10.3 against a final +6.3 ps
+                              (gaps 13.0, 18.0, 4.0 against 60, 35, 15)
+   top-rc-correlation: PASS   M2 +0.3%, M3 -1.8%, M4 +0.3%, M5 +4.3%, M6 +0.3%, M7 +4.2% C; R within 0.1%
+   top-scan-shift: PASS
+   flat-timing: FAIL          slow func setup +0.6, hold -12.7 ps; slow shift +444.6 / +24.7;
+                              fast func +168.7 / +5.5; fast shift +633.0 / -7.7 ps
+
+Flat timing finds the two hold misses of sign-off and nothing else.
+
+What went unchecked
+===================
+
+* No ``make -j2 signoff`` ran: run 27's lane and top were built by ``make
+  lane-views`` and ``make top-final``, its top synthesis by ``make
+  top-synth`` beside the lane's route, and its sign-off and own checks ran
+  as separate targets.
+* ``make own-check-faults`` was not run on run 27.
+* The causes of the new hold misses, the port skew, the VSS drop and the
+  high-fanout slews were read no further than their reports; which of the
+  column blockages and the refitted estimate moved them was not separated.
+* Runs 27a to 27c ran outside make with 6 or 4 threads; run 27b's global
+  route matched run 27's on 8 threads in every figure.
+* The DRC deck ran on 509 of the die's 2,542 windows.

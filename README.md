@@ -90,7 +90,8 @@ with `--only` on the same databases (runs record 16).
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| core clock, top | 900 MHz | sign-off: setup +5.2 ps at SS (`cmd_data[89]` into `u_cmd_router/held_lane[3]`), hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF, both modes, 22,216 timed endpoints; flow: setup +7.6 ps at global route, -45.7 ps routed, +5.2 ps after 126 threshold swaps | run 26b, flow of 769533b (cd46080) |
+| core clock, top | 900 MHz | sign-off: setup +6.3 ps at SS (`u_lane3/scan_out[1]` into `u_lane4/scan_in[1]`), hold -12.7 ps at SS (`feed_in_tdata[304]` into the first rank, 7 endpoints) and -7.7 ps at FF (ring return into `u_ring_ctrl`), both modes, 22,216 timed endpoints; flow: setup +10.3 ps at global route, -59.7 ps routed, +6.3 ps after 29 threshold swaps | run 27, 3c57736 |
+| | | best so far: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
 | top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 31,825 after the tree, 32,608 routed (run 26: 25,230, 31,333, 31,959) | run 27 |
@@ -102,15 +103,15 @@ with `--only` on the same databases (runs record 16).
 | channel use (R8) | the channels route | 21 overflowing gcells at global route (run 26: 9; run 20: 951), on both edges of the first rank's north slices, 8 of them in channel N on M2 (peak 101.9%); detailed route from 10,434 to 2 violations in its 60 passes (61 min 50 s on 8 threads), an M6 short at `u_lane1`'s west edge; run 26's 3 markers at channel 23's stack column are gone | run 27 |
 | SLVT share | at most 28% of cells a level | lane 1.6%, top 0.8% | run 16; run 27 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
-| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: every clock's port registers within bound at every corner (`core_clk` 42.0 ps at SS against 55.55, `feed_clk` 25.6 ps against 62.05); clock slew 39.8 ps at TT | run 26b |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 57.5 ps at SS against 55.55 (`u_evt_broadcast/held_valid`, 2 of 169 over), `feed_clk` 33.8 ps against 62.05; clock slew 59.8 ps at TT (at most 60); run 26b met every bound (`core_clk` 42.0 ps, clock slew 39.8 ps) | run 27; run 26b |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
-| power, top | each lane at its own run's power | 336.9 mW, of which the eight lanes count 320.7 mW | run 26b |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top 1.61% VDD (10.1 mV, at the lane centres), 1.60% VSS (10.1 mV, at the first rank's `feed_clk` gates in channel S) | run 16; run 26b |
+| power, top | each lane at its own run's power | 337.3 mW, of which the eight lanes count 320.7 mW (run 26b: 336.9 mW) | run 27 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top VSS 1.81% (11.4 mV, at a `feed_clk` gate of the first rank in channel S) against 1.7%, VDD 1.61% (10.1 mV, at `u_lane2`); run 26b 1.61% VDD, 1.60% VSS | run 16; run 27 |
 | RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.2%, 376 nets; M5 C +4.3%; M3 C -1.8%); with run 10's fit it failed on M7 (C -16.0%) and M3 (C +8.1%) in run 26b | `make lane-rc-correlation` and `make top-rc-correlation` on run 27 |
 | stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 13.0 ps from the final WNS of +6.3 ps, against 60; tree 18.0 against 35; global route 4.0 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 27 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF FAIL with 25 checks passed: routing failed (3 router markers), electrical open (49 slew pins at SS), and slack and LVS failing only because their rows were still listed (runs record 20) | lane run 26 at 769533b; top run 26b at cd46080 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF FAIL with 22 checks passed: IR, DRC (M6 bend), LVS (1 short), slack (hold), clocks (port skew) and record failed, routing (2 markers) and electrical (137 slew pins at SS) open (runs record 21); run 26b: 25 passed, routing and electrical open (runs record 20) | lane run 27 at 3c57736; top run 27 at 3c57736; run 26b at cd46080 |
 
 ## Open work
 
