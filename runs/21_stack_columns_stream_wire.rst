@@ -242,7 +242,9 @@ What went unchecked
   lane-views`` and ``make top-final``, its top synthesis by ``make
   top-synth`` beside the lane's route, and its sign-off and own checks ran
   as separate targets.
-* ``make own-check-faults`` was not run on run 27.
+* ``make own-check-faults`` ran whole on run 27's databases and ended
+  ``every own check failed on its bad input``; ``make
+  correlation-check-faults`` was not run.
 * The causes of the new hold misses, the port skew, the VSS drop and the
   high-fanout slews were read no further than their reports; which of the
   column blockages and the refitted estimate moved them was not separated.
