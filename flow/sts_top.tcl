@@ -78,9 +78,17 @@ set cts(cap_margin)    20
 
 # The trunk runs on channel centre lines with a repeater at least every
 # 90 um, since the fitted clock wire gives a BUFx12 about 50 ps of slew at
-# SS over that length. Balancing adds BUFx4 stages of about 25 ps at SS.
+# SS over that length. Balancing adds delay stages at each early tap. They
+# were BUFx4 (24.1 ps a stage at SS, 2.12 uW at TT), and in run 27 the ten
+# or more that stand beside each of the clock gates feed_clk_tap_S1_gate19
+# to gate24 in channel S gave the die's worst VSS drop, 1.81% at one of
+# them, where the same channel one lane column away read about 8.5 mV.
+# HB1xp67 of the same flavour gives 19.0 ps a stage at SS for 0.57 uW at TT
+# (a chain of six, one stage as load, 2.0 toggles a cycle), 2.8 times less
+# power for the same delay, and keeps LVT's corner scaling (SS to FF 1.9,
+# BUFx4 1.7), so that the taps stay balanced at TT and FF as well.
 set cts(trunk_buffer)       BUFx12_ASAP7_75t_L
-set cts(delay_buffer)       BUFx4_ASAP7_75t_L
+set cts(delay_buffer)       HB1xp67_ASAP7_75t_L
 set cts(repeater_distance)  90
 # Leaf nets of up to 100 um left 32 output registers of the second stream
 # rank at 75.3 ps of clock slew at TT (run 15), where the lane's 50 um

@@ -258,14 +258,17 @@ for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
       continue
     }
     lassign [[$block findInst $name] getLocation] x y
-    # The net takes a name of its own, since Verilator rejects an instance
-    # named like a net (top scan shift, run 15).
+    # The delay cell is a hold cell, which the flow keeps out of repair. The
+    # net takes a name of its own, since Verilator rejects an instance named
+    # like a net (top scan shift, run 15).
+    unset_dont_use [get_lib_cells */$cts(delay_buffer)]
     for {set index 0} {$index < $count} {incr index} {
       set input [[[$block findInst $name] findITerm A] getNet]
       insert_buffer -net [$input getName] -load_pins [get_pins $name/A] \
         -buffer_cell $cts(delay_buffer) -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
+    set_dont_use [get_lib_cells */$cts(delay_buffer)]
     dict set added $name [list $count [dict get $arrivals $name]]
   }
   detailed_placement -max_displacement {500 100}
