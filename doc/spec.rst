@@ -438,14 +438,25 @@ crossings of the north-south channels with N, C and S. From there a leaf
 runs above each lane column, and each register region (a channel segment
 beside one lane column, or one clock gate) gets a tap of its own, below
 which the tree builder builds the tree. Each lane's clock pin has a driver
-just outside it. Delay stages of about 24 ps at SS then balance the taps
-and lane drivers to one target, which is set so that the lanes' internal
+just outside it. Delay stages then balance the taps and lane drivers to
+one target, which is set so that the lanes' internal
 registers and the top's registers are clocked together:
 
 * top register taps at the latest tap's arrival, T
 * lane clock pins at T less the lane's insertion delay, taken from its SS
   timing view midway between its shortest and longest branch (299.9 ps on
   the views of run 16)
+
+The delay stages are HB1xp67 cells of the trunk's flavour, about 21 ps a
+stage at SS (21.6, 20.7 and 22.0 ps in the three balancing passes of run
+28). They were BUFx4 (about 24 ps) up to run 27, whose ten or more stages
+beside each of ``feed_clk``'s channel S gates drew the die's worst VSS drop
+(section 5): an HB1xp67 gives 19.0 ps at SS for 0.57 uW at TT where a BUFx4
+gives 24.1 ps for 2.12 uW, a chain of six with one stage as load and two
+toggles a cycle, so the same delay costs 2.8 times less power. Its delay
+scales from SS to FF by 1.9, a BUFx4's by 1.7, so at FF each 100 ps of
+chain at SS arrives about 5.5 ps earlier than a BUFx4 chain would; run 28's
+longest chain, 25 stages at ``feed_clk_tap_C0``, is about 525 ps at SS.
 
 ``feed_clk`` runs from the west edge along C to a tap at each stream rank
 and at each of the ranks' clock gates, and ``ring_clk`` drives only the ring

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# port_skew.tcl : clock skew of the port registers, measured and mended
+# ----------------------------------------------------------------------------
+
+# The sign-off holds the registers on port paths within 5% of the period of
+# their clock's mean arrival at every corner. The mean and the arrivals are
+# taken as the SDC takes them (::clock_arrival, from the sign-off's sdc.tcl,
+# which the SDC sources): each register's active edge midway between early
+# and late, clock gates and macros left out.
+
+# {instance name} of the registers that an input port reaches or that reach
+# an output port, clock ports left out, found by the timed paths from and to
+# the ports
+proc port_register_names {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach {side ports} [list -from $inputs -to [all_outputs]] {
+    foreach path_end [find_timing_paths $side $ports -path_delay max \
+                        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $path_end [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+      if {[get_pins -quiet $pin] eq ""} {
+        continue
+      }
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $names
+}
+
+# {clock {pin_name {corner offset_ps}}} for each port register, its arrival
+# less its clock's mean at each corner
+proc port_register_offsets {names} {
+  set offsets [dict create]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set pin_name  [sta::get_full_name $pin]
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      if {![dict exists $names $inst_name]} {
+        continue
+      }
+      dict for {corner seconds} $corners {
+        dict set offsets $name $pin_name $corner \
+          [expr {($seconds - [dict get $means $corner]) * 1e12}]
+      }
+    }
+  }
+  return $offsets
+}
+
+# {ratio pin_name offset_ps corner} of the port register farthest from its
+# clock's mean, as a share of that clock's limit
+proc port_skew_worst {names share} {
+  set worst [list 0.0 "" 0.0 ""]
+  dict for {clock pins} [port_register_offsets $names] {
+    set limit [expr {$share * [get_property [get_clocks $clock] period]}]
+    dict for {pin_name corners} $pins {
+      dict for {corner offset} $corners {
+        set ratio [expr {abs($offset) / $limit}]
+        if {$ratio > [lindex $worst 0]} {
+          set worst [list $ratio $pin_name $offset $corner]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# The clock tree's cell that drives a register's clock pin
+proc clock_driver {pin_name} {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+# Moves the driver of the farthest port register to a faster flavour when
+# it is late and to a slower one when it is early, and keeps the change
+# when the farthest register of every clock, at every corner, comes nearer
+# its mean and setup and hold keep their floors. The flavours share one
+# layout, so no wire changes. Returns the swaps as {instance original}.
+proc mend_port_skew {names share target steps setup_floor hold_floor} {
+  set swaps {}
+  set tried [dict create]
+  for {set step 0} {$step < $steps} {incr step} {
+    lassign [port_skew_worst $names $share] ratio pin_name offset corner
+    puts [format "port skew: %s %+.1f ps at %s, %.2f of the limit" $pin_name $offset $corner $ratio]
+    if {$ratio <= $target} {
+      break
+    }
+    set driver [clock_driver $pin_name]
+    if {$driver eq "" || [dict exists $tried [get_full_name $driver]]} {
+      puts "port skew: no driver of $pin_name left to change"
+      break
+    }
+    dict set tried [get_full_name $driver] 1
+    set original [get_property $driver ref_name]
+    set flavour  [expr {$offset > 0 ? "SL" : "R"}]
+    if {![regsub {_ASAP7_75t_(L|R|SL)$} $original _ASAP7_75t_$flavour twin] || $twin eq $original} {
+      puts "port skew: $original has no $flavour twin"
+      break
+    }
+    replace_cell $driver [lindex [get_lib_cells */$twin] 0]
+    set after [lindex [port_skew_worst $names $share] 0]
+    if {$after < $ratio && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+      lappend swaps [list [get_full_name $driver] $original]
+      puts [format "port skew: %s %s to %s, worst %.2f to %.2f of the limit" \
+        [get_full_name $driver] $original $twin $ratio $after]
+    } else {
+      replace_cell $driver [lindex [get_lib_cells */$original] 0]
+      puts [format "port skew: %s to %s undone (worst %.2f)" [get_full_name $driver] $twin $after]
+    }
+  }
+  return $swaps
+}
