@@ -126,3 +126,99 @@ proc mend_port_skew {names share target steps setup_floor hold_floor} {
   }
   return $swaps
 }
+
+# Pin slew at the slow corner, in ps
+proc pin_slew_ps {pin} {
+  set slew [get_property $pin slew_max]
+  return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+# Clock arrival of a pin's rising edge at each corner, in ps, as the SDC's
+# ::clock_arrival takes it (midway between early and late)
+proc rise_arrival_ps {pin clock_name} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found $clock_name]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $found $clock_name] {expr {$seconds * 1e12}}]
+}
+
+# Moves the clock pin of the farthest port register, when it is late, onto
+# a net higher up its own branch of the tree: the input net of the buffer
+# that drives it, or of that buffer's driver, up to `levels` buffers up. On
+# the new net the register is taken to arrive with the input pin of the
+# buffer that it bypasses, which the extraction times; the first level that
+# brings it within `target` of the limit at every corner is taken, or else
+# the level that brings it nearest. A net whose driver lies farther than
+# `reach` from the register is not taken, so that the new branch stays a
+# leaf's length. Returns the names of the two nets that change, or nothing
+# when no level brings it nearer.
+proc reparent_late_register {names share target levels reach} {
+  lassign [port_skew_worst $names $share] ratio pin_name offset corner
+  if {$ratio <= $target || $offset <= 0} {
+    return {}
+  }
+  set pin  [get_pins $pin_name]
+  set home [get_nets -of_objects $pin]
+  set clock_name ""
+  dict for {clock pins} [port_register_offsets $names] {
+    if {[dict exists $pins $pin_name]} {
+      set clock_name $clock
+      set offsets [dict get $pins $pin_name]
+    }
+  }
+  set limit [expr {$share * [get_property [get_clocks $clock_name] period]}]
+  set here  [rise_arrival_ps $pin $clock_name]
+
+  set best ""
+  set best_ratio $ratio
+  set net $home
+  for {set level 1} {$level <= $levels} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction==input"]
+    set net   [get_nets -of_objects $input]
+    set there [rise_arrival_ps $input $clock_name]
+    # The new branch runs from the net's driver to the register
+    set source [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$source eq ""} {
+      break
+    }
+    lassign [[[sta::sta_to_db_pin $source] getInst] getLocation] x0 y0
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance > $reach} {
+      puts [format "port skew: %s is %.1f um from the driver of %s, beyond %.1f um" $pin_name \
+        $distance [get_full_name $net] $reach]
+      break
+    }
+    set worst 0.0
+    dict for {at value} $offsets {
+      set moved [expr {$value - ([dict get $here $at] - [dict get $there $at])}]
+      set worst [expr {max($worst, abs($moved) / $limit)}]
+    }
+    puts [format "port skew: %s on %s (%d up) would be %.2f of the limit" $pin_name \
+      [get_full_name $net] $level $worst]
+    if {$worst < $best_ratio} {
+      set best $net
+      set best_ratio $worst
+    }
+    if {$worst <= $target} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  disconnect_pin $home $pin
+  connect_pin $best $pin
+  puts [format "port skew: %s moved from %s to %s, %.2f to about %.2f of the limit" $pin_name \
+    [get_full_name $home] [get_full_name $best] $ratio $best_ratio]
+  return [list [get_full_name $home] [get_full_name $best]]
+}

@@ -48,6 +48,10 @@ set fix(route_attempts)   3
 set fix(skew_share)       0.05
 set fix(skew_target)      0.9
 set fix(skew_steps)       20
+# A late port register that no flavour brings in has its clock pin moved
+# up its own branch, at most fix(reparent_levels) buffers, onto a net whose
+# driver lies within the tree's leaf wire bound (cts(leaf_wire), 50 um).
+set fix(reparent_levels)  3
 
 load_database 6_eco.odb
 read_lane_views
@@ -189,7 +193,9 @@ set drc_count  0
 set hold_cells 0
 set touched    [dict create]
 set attempts   0
-if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] > 0} {
+set skew_nets {}
+set skew_late [expr {[lindex $skew_after 0] > $fix(skew_target) && [lindex $skew_after 2] > 0}]
+if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $skew_late > 0} {
 
   # Nets that this round changes are timed on their global route, while
   # every other net keeps the extraction. Without a source the repair timed
@@ -212,6 +218,19 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] > 0} 
     $inst setPlacementStatus PLACED
   }
   est::set_parasitics_src global_routing
+
+  # --------------------------------------------------------------------------
+  # Port-register skew that no flavour mends
+  # --------------------------------------------------------------------------
+
+  for {set step 0} {$step < $fix(skew_steps)} {incr step} {
+    set moved [reparent_late_register $port_names $fix(skew_share) $fix(skew_target) \
+      $fix(reparent_levels) $cts(leaf_wire)]
+    if {$moved eq ""} {
+      break
+    }
+    lappend skew_nets {*}$moved
+  }
 
   # --------------------------------------------------------------------------
   # Hold
@@ -391,6 +410,9 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] > 0} 
   dict for {name net} $markers {
     dict set touched $name $net
   }
+  foreach name $skew_nets {
+    dict set touched $name [$block findNet $name]
+  }
   proc strip_wires {nets} {
     foreach net $nets {
       set wire [$net getWire]
@@ -477,11 +499,15 @@ unset_case_analysis [get_ports $design(scan_enable)]
 set slew_after [slew_misses fix_slew_after.txt]
 set hold_after [llength [hold_endpoints 0]]
 set_case_analysis 0 [get_ports $design(scan_enable)]
+set skew_final [port_skew_worst $port_names $fix(skew_share)]
+puts [format "fix: port skew after the route: farthest %s at %+.1f ps (%s), %.2f of the limit" \
+  [lindex $skew_final 1] [lindex $skew_final 2] [lindex $skew_final 3] [lindex $skew_final 0]]
 puts [format "fix: slew pins %d to %d, hold endpoints under %s ps %d, under 0 ps after %d; setup %.1f to %.1f ps, hold %.1f to %.1f ps (scan_en free before); %d nets routed again in %d router runs, %d markers" \
   [dict size $slew_before] [dict size $slew_after] $fix(hold_target) [llength $hold_ends] $hold_after \
   $setup_before [worst_slack -max] $hold_before [worst_slack -min] [dict size $touched] $attempts $drc_count]
 report_setup fix_timing.txt
-report_summary fix [list port_skew_swaps [llength $skew_swaps] slew_pins_before [dict size $slew_before] slew_pins_after [dict size $slew_after] \
+report_summary fix [list port_skew_swaps [llength $skew_swaps] port_skew_moves [expr {[llength $skew_nets] / 2}] \
+  port_skew_ratio [format %.3f [lindex $skew_final 0]] slew_pins_before [dict size $slew_before] slew_pins_after [dict size $slew_after] \
   hold_cells $hold_cells nets_rerouted [dict size $touched] router_runs $attempts drc_count $drc_count]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $result_dir fix_electrical.txt]
