@@ -53,7 +53,16 @@ set fix(skew_steps)       20
 # driver lies within the tree's leaf wire bound (cts(leaf_wire), 50 um).
 set fix(reparent_levels)  3
 
-load_database 6_eco.odb
+# The round runs twice (make's 6_fix and 6_fix2): the first from the swap
+# round, the second from the first, since run 28's first round left 34 slew
+# pins and moved one port register's branch past the limit with its own
+# new loads. FIX_ROUND names the round.
+set round  [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+set stem   [expr {$round == 1 ? "fix" : "fix$round"}]
+set source [expr {$round == 1 ? "eco" : ($round == 2 ? "fix" : "fix[expr {$round - 1}]")}]
+set source_markers [expr {$round == 1 ? "route_drc.rpt" : "${source}_drc.rpt"}]
+
+load_database 6_$source.odb
 read_lane_views
 
 set block [ord::get_db_block]
@@ -62,7 +71,7 @@ set block [ord::get_db_block]
 proc read_eco_parasitics {} {
   global corners result_dir
   foreach corner $corners {
-    read_spef -corner $corner [file join $result_dir eco.spef]
+    read_spef -corner $corner [file join $result_dir $source.spef]
   }
 }
 
@@ -71,7 +80,7 @@ load_constraints
 read_eco_parasitics
 read_sdc $::env(SDC_FILE)
 read_eco_parasitics
-report_summary fix_before
+report_summary ${stem}_before
 
 # ----------------------------------------------------------------------------
 # Port-register skew
@@ -151,7 +160,7 @@ proc hold_endpoints {target} {
 # Nets that the route stage's marker report names
 proc marker_nets {} {
   global result_dir
-  set path [file join $result_dir route_drc.rpt]
+  set path [file join $result_dir $::source_markers]
   if {![file exists $path]} {
     error "fix: no marker report $path"
   }
@@ -171,7 +180,7 @@ proc marker_nets {} {
   return $nets
 }
 
-set slew_before [slew_misses fix_slew_before.txt]
+set slew_before [slew_misses ${stem}_slew_before.txt]
 set hold_ends   [hold_endpoints $fix(hold_target)]
 set markers     [marker_nets]
 puts "fix: [dict size $slew_before] pins over the slew limit, [llength $hold_ends] endpoints under $fix(hold_target) ps of hold, [dict size $markers] nets under router markers"
@@ -264,7 +273,7 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name fix_hold$hold_cells -net_name fix_hold_net$hold_cells
+        -buffer_name ${stem}_hold$hold_cells -net_name ${stem}_hold_net$hold_cells
       incr hold_cells
     }
     puts [format "fix: %s hold %.1f to %.1f ps" $name $slack [get_property $pin slack_min]]
@@ -434,7 +443,7 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   # buffer). A net routed again from its guide gets its pins' access anew,
   # so the nets of that pin's cell lose their wires and the router runs
   # again, up to fix(route_attempts) times.
-  set violations [file join $result_dir fix_drc.rpt]
+  set violations [file join $result_dir ${stem}_drc.rpt]
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
   while 1 {
@@ -469,15 +478,22 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   set drc_count [detailed_route_num_drvs]
 }
 
+# A round that routed nothing leaves the next one an empty marker report,
+# since its source had no marker either
+set violations [file join $result_dir ${stem}_drc.rpt]
+if {$attempts == 0} {
+  close [open $violations w]
+}
+
 set_case_analysis 0 [get_ports $design(scan_enable)]
 global_connect
-save_database 6_fix.odb
+save_database 6_$stem.odb
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-set channel [open [file join $result_dir fix_changes.txt] w]
+set channel [open [file join $result_dir ${stem}_changes.txt] w]
 puts $channel "# cells that the closure round added, resized or moved (name, master before, master after)"
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -494,9 +510,9 @@ foreach swap $skew_swaps {
 }
 close $channel
 
-load_routed_constraints fix.spef
+load_routed_constraints $stem.spef
 unset_case_analysis [get_ports $design(scan_enable)]
-set slew_after [slew_misses fix_slew_after.txt]
+set slew_after [slew_misses ${stem}_slew_after.txt]
 set hold_after [llength [hold_endpoints 0]]
 set_case_analysis 0 [get_ports $design(scan_enable)]
 set skew_final [port_skew_worst $port_names $fix(skew_share)]
@@ -505,9 +521,9 @@ puts [format "fix: port skew after the route: farthest %s at %+.1f ps (%s), %.2f
 puts [format "fix: slew pins %d to %d, hold endpoints under %s ps %d, under 0 ps after %d; setup %.1f to %.1f ps, hold %.1f to %.1f ps (scan_en free before); %d nets routed again in %d router runs, %d markers" \
   [dict size $slew_before] [dict size $slew_after] $fix(hold_target) [llength $hold_ends] $hold_after \
   $setup_before [worst_slack -max] $hold_before [worst_slack -min] [dict size $touched] $attempts $drc_count]
-report_setup fix_timing.txt
-report_summary fix [list port_skew_swaps [llength $skew_swaps] port_skew_moves [expr {[llength $skew_nets] / 2}] \
+report_setup ${stem}_timing.txt
+report_summary $stem [list port_skew_swaps [llength $skew_swaps] port_skew_moves [expr {[llength $skew_nets] / 2}] \
   port_skew_ratio [format %.3f [lindex $skew_final 0]] slew_pins_before [dict size $slew_before] slew_pins_after [dict size $slew_after] \
   hold_cells $hold_cells nets_rerouted [dict size $touched] router_runs $attempts drc_count $drc_count]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > [file join $result_dir fix_electrical.txt]
+  > [file join $result_dir ${stem}_electrical.txt]
