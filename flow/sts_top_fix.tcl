@@ -67,9 +67,9 @@ read_lane_views
 
 set block [ord::get_db_block]
 
-# The swap round's extraction of this database is read, not made again
+# The source stage's extraction of this database is read, not made again
 proc read_eco_parasitics {} {
-  global corners result_dir
+  global corners result_dir source
   foreach corner $corners {
     read_spef -corner $corner [file join $result_dir $source.spef]
   }
