@@ -53,10 +53,11 @@ set fix(skew_steps)       20
 # driver lies within the tree's leaf wire bound (cts(leaf_wire), 50 um).
 set fix(reparent_levels)  3
 
-# The round runs twice (make's 6_fix and 6_fix2): the first from the swap
-# round, the second from the first, since run 28's first round left 34 slew
-# pins and moved one port register's branch past the limit with its own
-# new loads. FIX_ROUND names the round.
+# make runs one round, from the swap round. FIX_ROUND=2 runs another from
+# the first; on run 28 that stopped in repair_design with RSZ-0074 (no
+# global route to build the tree of a net that the first round had made),
+# and it moved 13 more port registers up their branches, each one loading
+# the branch of the next (runs record 22).
 set round  [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
 set stem   [expr {$round == 1 ? "fix" : "fix$round"}]
 set source [expr {$round == 1 ? "eco" : ($round == 2 ? "fix" : "fix[expr {$round - 1}]")}]

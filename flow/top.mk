@@ -48,7 +48,7 @@ top-cts:       $(TOP_DIR)/4_cts.odb
 top-groute:    $(TOP_DIR)/5_groute.odb
 top-route:     $(TOP_DIR)/6_route.odb
 top-eco:       $(TOP_DIR)/6_eco.odb
-top-fix:       $(TOP_DIR)/6_fix2.odb
+top-fix:       $(TOP_DIR)/6_fix.odb
 top-final:     $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # ----------------------------------------------------------------------------
@@ -199,7 +199,8 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
 
 # The closure round after it mends port skew, adds hold cells and slew
 # buffers and routes again the nets that they change, and the router's
-# marker nets. It runs twice, the second round from the first.
+# marker nets. It runs once: a second round from the first (FIX_ROUND=2)
+# stopped with RSZ-0074 on a net that the first round had made (run 28).
 
 $(TOP_DIR)/6_fix.hash: FORCE $(TOP_DIR)/6_eco.odb $(TOP_VIEWS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_fix.tcl flow/port_skew.tcl $(TOP_TREE_INPUTS) \
@@ -209,21 +210,13 @@ $(TOP_DIR)/6_fix.odb: $(TOP_DIR)/6_fix.hash
 	$(TOP_TREE_ENV) FIX_ROUND=1 $(OPENROAD) flow/sts_top_fix.tcl > $(TOP_DIR)/6_fix.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/6_fix.log; exit 1; }
 
-$(TOP_DIR)/6_fix2.hash: FORCE $(TOP_DIR)/6_fix.odb $(TOP_VIEWS)
-	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_fix.tcl flow/port_skew.tcl $(TOP_TREE_INPUTS) \
-	  $(TOP_DIR)/6_fix.odb $(TOP_DIR)/fix.spef $(TOP_DIR)/fix_drc.rpt
-
-$(TOP_DIR)/6_fix2.odb: $(TOP_DIR)/6_fix2.hash
-	$(TOP_TREE_ENV) FIX_ROUND=2 $(OPENROAD) flow/sts_top_fix.tcl > $(TOP_DIR)/6_fix2.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/6_fix2.log; exit 1; }
-
 # ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_fix2.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_fix.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_LANE_GDS)" flow/sts_top_final.tcl flow/image.tcl \
-	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_fix2.odb
+	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_fix.odb
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash
 	$(TOP_TREE_ENV) LANE_GDS="$(TOP_LANE_GDS)" $(OPENROAD) flow/sts_top_final.tcl \
