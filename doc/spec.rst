@@ -584,6 +584,13 @@ one more M7 pair either side of each lane's centre stub and moved the bump
 columns 12 um west, which took VDD to 1.32%, but VSS rose to 1.96% at those
 gates, so that grid was not kept (runs record 18).
 
+The worst VSS node has stayed at those gates since. Up to run 27 the tree
+balanced them with ten or more BUFx4 stages each, placed beside the gate,
+and run 27 read 1.81% there. With HB1xp67 stages (section 4.2), which draw
+2.8 times less power for the same delay, run 28 reads 1.60% (10.1 mV at
+``feed_clk_tap_S1_gate24``) on VSS and 1.61% (10.1 mV, at ``u_lane2``) on
+VDD, for 336.8 mW in all (runs record 22).
+
 6 Stage margins
 ===============
 

@@ -841,3 +841,47 @@ this folder.
      - \-
      - 4,596.5
      - 25,215 / 31,326 / 32,099
+   * - top
+     - ``make top-eco THREADS=8`` (run 28), on run 27's lane
+     - eb8d538
+     - swap round after a route to no marker (8 passes); HB1xp67 balancing stages
+     - +4.3
+     - 0
+     - -6.7 / +3.4
+     - 7 gcells
+     - 0
+     - 4,692.9
+     - 25,855 / 32,059 / 32,934
+   * - top
+     - ``make top-final THREADS=8`` (run 28)
+     - d341d72 (flow as 7a2a79a)
+     - closure round and final; sign-off in runs record 22
+     - +1.7
+     - 0
+     - +6.2 / +5.2
+     - 7 gcells
+     - 0
+     - 4,699.0
+     - 25,855 / 32,059 / 32,976
+   * - top
+     - trial outside make on run 27's swap round, 6 threads (run 27d)
+     - ab3a91b's closure round without its LVT bound and sizing step
+     - closure round, routed
+     - -65.3
+     - -1,853.2
+     - +1.8 / +4.7
+     - \-
+     - 2 (router, the M6 net of run 27)
+     - 4,690.1
+     - 32,665
+   * - top
+     - second closure round from run 28's first (``FIX_ROUND=2``, not kept)
+     - 2859389
+     - stopped in repair_design with RSZ-0074
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

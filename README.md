@@ -12,7 +12,8 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 ![Routed lane](doc/images/sts_lane_final.png)
 
 The routed lane above (run 16, repeated by runs 26 and 27) and the top
-(`doc/images/sts_top_final.png`, and its placement in `doc/images/sts_top_place.png`, run 27) are drawn by `flow/image.py` from their databases: macros in
+(`doc/images/sts_top_final.png`, run 28, and its placement in
+`doc/images/sts_top_place.png`, run 27, which run 28 repeated) are drawn by `flow/image.py` from their databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
@@ -63,7 +64,16 @@ every other own check run on it pass; but at sign-off it fails on more
 items than run 26b: one M6 short at `u_lane1`'s west edge (routing and
 LVS), hold at SS and FF, port skew of one `core_clk` register, VSS drop
 and slew on high-fanout nets (runs record 21). Run 26b stays the best
-sign-off result of the top; the flow on the main line is run 27's.
+sign-off result of the top up to run 28.
+Run 28 (top, built at eb8d538 and d341d72, the flow of 7a2a79a, on run
+27's lane) balances the clock taps with HB1xp67 stages, which draw 2.8
+times less power than the BUFx4 stages they replace, and adds a closure
+round after the swap round (`make top-fix`): port-register skew, hold
+cells, slew buffers sized back to the setup margin, and a new route of the
+nets that change. Its route ended with no marker, and at sign-off routing,
+DRC, LVS, slack, IR drop and power pass; `core_clk` port skew and 34 slew
+pins stay open (runs record 22). It is the best sign-off result of the top
+so far, and its figures are in `runs/signoff.csv`.
 What is open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
@@ -90,62 +100,56 @@ with `--only` on the same databases (runs record 16).
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| core clock, top | 900 MHz | sign-off: setup +6.3 ps at SS (`u_lane3/scan_out[1]` into `u_lane4/scan_in[1]`), hold -12.7 ps at SS (`feed_in_tdata[304]` into the first rank, 7 endpoints) and -7.7 ps at FF (ring return into `u_ring_ctrl`), both modes, 22,216 timed endpoints; flow: setup +10.3 ps at global route, -59.7 ps routed, +6.3 ps after 29 threshold swaps | run 27, 3c57736 |
-| | | best so far: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
+| core clock, top | 900 MHz | sign-off: setup +1.7 ps at SS (`u_cmd_router/held_lane[7]` into `lane_cmd_data[322]`), hold +6.2 ps at SS (`feed_in_tdata[271]` into the first rank) and +3.5 ps at FF (`cmd_valid` into `u_cmd_router/held_price[4]`), both modes, 22,216 timed endpoints; flow: setup +5.4 ps at global route, -88.4 ps routed, +4.3 ps after 46 threshold swaps, +1.7 ps after the closure round | run 28, d341d72 |
+| | | run 26b for comparison: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
-| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 31,825 after the tree, 32,608 routed (run 26: 25,230, 31,333, 31,959) | run 27 |
+| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 32,059 after the tree, 32,934 routed, 32,976 after the closure round (run 27: 25,855, 31,825, 32,608) | run 28 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
-| channel use (R8) | the channels route | 21 overflowing gcells at global route (run 26: 9; run 20: 951), on both edges of the first rank's north slices, 8 of them in channel N on M2 (peak 101.9%); detailed route from 10,434 to 2 violations in its 60 passes (61 min 50 s on 8 threads), an M6 short at `u_lane1`'s west edge; run 26's 3 markers at channel 23's stack column are gone | run 27 |
-| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.8% | run 16; run 27 |
+| channel use (R8) | the channels route | 7 overflowing gcells at global route (run 27: 21; run 20: 951), 5 of them at `u_lane1`'s west edge (x = 212.6 um, y = 288 to 302 um); detailed route from 10,210 to 0 violations in 8 passes (50 min 11 s on 8 threads), and 0 after the closure round's new route of 63 nets | run 28 |
+| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.9% | run 16; run 28 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
-| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 57.5 ps at SS against 55.55 (`u_evt_broadcast/held_valid`, 2 of 169 over), `feed_clk` 33.8 ps against 62.05; clock slew 59.8 ps at TT (at most 60); run 26b met every bound (`core_clk` 42.0 ps, clock slew 39.8 ps) | run 27; run 26b |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 58.7 ps at SS against 55.55 (`u_cmd_router/held_lane[4]`, 16 of 169 over), 25.0 ps at FF; `feed_clk` 22.7 ps against 62.05; clock slew 54.9 ps at TT (at most 60); run 26b met every bound (`core_clk` 42.0 ps, clock slew 39.8 ps) | run 28; run 26b |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
-| power, top | each lane at its own run's power | 337.3 mW, of which the eight lanes count 320.7 mW (run 26b: 336.9 mW) | run 27 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top VSS 1.81% (11.4 mV, at a `feed_clk` gate of the first rank in channel S) against 1.7%, VDD 1.61% (10.1 mV, at `u_lane2`); run 26b 1.61% VDD, 1.60% VSS | run 16; run 27 |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.2%, 376 nets; M5 C +4.3%; M3 C -1.8%); with run 10's fit it failed on M7 (C -16.0%) and M3 (C +8.1%) in run 26b | `make lane-rc-correlation` and `make top-rc-correlation` on run 27 |
-| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 13.0 ps from the final WNS of +6.3 ps, against 60; tree 18.0 against 35; global route 4.0 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 27 |
+| power, top | each lane at its own run's power | 336.8 mW, of which the eight lanes count 320.7 mW (run 27: 337.3 mW) | run 28 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top VDD 1.61% (10.1 mV, at `u_lane2`), VSS 1.60% (10.1 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 28 |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.1%, 387 nets; M5 C +3.1%; M3 C -2.1%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 28 |
+| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 17.6 ps from the final WNS of +1.7 ps, against 60; tree 2.2 against 35; global route 3.7 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 28 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF FAIL with 22 checks passed: IR, DRC (M6 bend), LVS (1 short), slack (hold), clocks (port skew) and record failed, routing (2 markers) and electrical (137 slew pins at SS) open (runs record 21); run 26b: 25 passed, routing and electrical open (runs record 20) | lane run 27 at 3c57736; top run 27 at 3c57736; run 26b at cd46080 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF OPEN with 27 checks passed, clocks (port skew at SS) and electrical (34 slew pins at SS) open, nothing failed (runs record 22); run 26b: 25 passed, run 27: 22 passed | lane run 27 at 3c57736; top run 28 at d341d72 |
 
 ## Open work
 
-Each item names run 27, whose flow is the one on the main line; run 26b's
-figures are the best the top has reached.
+Each item names run 28, whose flow is the one on the main line.
 
-- Top routing and LVS: the route ends on 2 markers, one M6 short between
-  `u_cmd_router/net14463` and VSS at x = 213.0 to 214.1 um, y = 289.3 um,
-  1.1 um inside `u_lane1`'s west edge, which LVS reads as a short. Global
-  route overflowed 21 gcells (run 26: 9) on both edges of the first rank's
-  north slices, some of them over the lane. A run without the stream
-  buffering (27c) overflowed 24 gcells at the same places, so the cause
-  lies in the stack-column blockages or the refitted estimate, which are
-  not yet separated. Run 26b's 3 markers at channel 23's
-  stack column are gone.
-- Top hold: -12.7 ps at SS (`feed_in_tdata[304]` into the first rank's skid
-  register, 7 endpoints) and -7.7 ps at FF (ring return into
-  `u_ring_ctrl`'s scan input). Global route read +10.2 and +10.5 ps; the
-  route took more than that, and the swap round did not mend it.
-- Top slew: 137 pins over 320 ps at SS (182 at FF), worst 498 ps, on
-  high-fanout nets that the estimates read as met: one `u_rel_merge` net of
-  fanout 90 from a BUFx10 (run 26b: fanout 55 from a BUFx6f, met), nets of
-  the ring controller, and scan-enable pins of the command router's and
-  event broadcast's lane registers. The stream bits, run 26b's 49 pins, are
-  under the limit. This is the fourth attempt on slew (25b, 25f, 26c, 27);
-  the row stays in `signoff/pending` with run 26b's 49 pins as its best
-  figure.
-- Top port skew: `core_clk` 57.5 ps at SS against 55.55 ps
-  (`u_evt_broadcast/held_valid`), run 26b 42.0 ps.
-- Top IR drop: VSS 1.81% against 1.7% at a `feed_clk` gate of the first
-  rank in channel S, run 26b 1.60%.
-- No uninterrupted `make -j2 signoff` has run on the present flow: run 27's
-  lane and top were built by `make lane-views` and `make top-final`, and
-  its sign-off and own checks ran as separate targets.
+- Top port skew: `core_clk` 58.7 ps at SS against 55.55 ps, 16 of 169 port
+  registers over, all on tap N0's leaves `clknet_4_10` and `clknet_4_15`
+  (`held_lane[*]` and `held_valid` of the command router and the event
+  broadcast). Before the closure round three registers were over, worst
+  `u_cmd_router/cmd_ready` at 66.1 ps behind two wire-repair buffers of
+  its own; the round moved it and the two `held_valid` registers up their
+  branches, and the two moves onto `clknet_3_5_0` and `clknet_3_7_0`
+  loaded the leaves below them. The taps are balanced on the mean of all
+  their registers, so port registers on a tap's late leaves stay late:
+  candidates are a tap of their own for the north channel's port
+  registers, or balancing each tap on its port registers, and no move onto
+  a net that drives other tree buffers. Runs 27 and 28 are two attempts;
+  run 26b's 42.0 ps is the best figure.
+- Top slew: 34 pins over 320 ps at SS (13 at TT, 8 at FF), worst 413 ps on
+  `u_rel_merge`'s skid scan-enable net and `wire16216`, on nets that the
+  closure round buffered on their global-route estimate; 210 pins before
+  the round. This is the fifth attempt (25b, 25f, 26c, 27, 28) and run
+  28's figure is the best.
+- The closure round's retry after a DRT-1231 stop has never run, and a
+  second round from the first stops with RSZ-0074 (runs record 22).
+- No uninterrupted `make -j2 signoff` has run on the present flow: run
+  28's top was built by `make top-eco` and `make top-final`, and its
+  sign-off and own checks ran as separate targets on a lane built in run 27.
 
 ## Use
 
@@ -285,10 +289,10 @@ The project's own checks beside the sign-off command:
 
 | check | result | run |
 |---|---|---|
-| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 26 |
-| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 26b |
-| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 26 |
-| flat timing | PASS in both modes at both corners: slow func setup +0.6 ps, hold +9.1 ps; fast func hold +4.6 ps; slow and fast shift pass. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 26b |
-| RC correlation | lane PASS; top FAIL on M7 C (-16.0%) and M3 C (+8.1%) | `make lane-rc-correlation` on run 26; `make top-rc-correlation` on run 26b |
-| stage margins | lane PASS; top PASS (gaps 19.6, 9.5, 2.4 ps) | `make lane-stage-margins` on run 26; `make top-stage-margins` on run 26b |
+| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 27's lane (run 28's session) |
+| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 28 |
+| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 28 |
+| flat timing | PASS in both modes at both corners: slow func setup +1.7 ps, hold +6.2 ps; fast func hold +8.1 ps; slow shift hold +16.2 ps, fast shift hold +6.5 ps. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 28 |
+| RC correlation | lane PASS; top PASS (M7 C +4.1%, M3 C -2.1%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 28 |
+| stage margins | lane PASS; top PASS (gaps 17.6, 2.2, 3.7 ps) | `make lane-stage-margins` and `make top-stage-margins` on run 28 |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 26b (cd46080); 6669887 |
