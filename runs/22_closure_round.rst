@@ -19,7 +19,7 @@ IR drop at the channel S clock gates
 ====================================
 
 Sign-off's VSS map of run 27 (``ir/VSS.voltage.csv``, read with the
-instance powers that the IR check itself is given) puts the ten worst
+instance powers that the IR check itself is given) puts the five worst
 nodes on the cells beside ``feed_clk_tap_S1_gate21`` to ``gate24`` at
 x = 192 to 198 um, y = 10.5 to 11.1 um: the gates and the balancing stages
 in front of them, ten or eleven BUFx4 a gate, placed at the gate. The same
@@ -89,7 +89,7 @@ Trials, each outside make:
 
 .. code-block:: text
 
-   run 27d: run 27, the first form (no sizing, no LVT bound), 6 threads
+   run 27d: run 27, the first form (no skew step, no sizing, no LVT bound), 6 threads
      fix: 185 pins over the slew limit, 21 endpoints under 5 ps of hold, 1 nets under router markers
      fix: slew pins 185 to 12, hold endpoints under 5 ps 21, under 0 ps after 0; setup 6.3 to -65.3 ps,
           hold -12.7 to 1.8 ps; 86 nets routed again in 1 router runs, 2 markers
@@ -102,7 +102,11 @@ Trials, each outside make:
      port skew: u_evt_broadcast/held_valid$_SDFF_PN0_/CLK moved ... 1.08 to about 0.46 of the limit
      port skew: u_cmd_router/held_valid$_SDFF_PN0_/CLK moved ... 1.05 to about 0.46 of the limit
 
-In the first trial the slew buffers on ``u_cmd_router``'s lane 7 enable
+Two starts of run 27d before it stopped on the script's own errors:
+``set_placement_padding`` given database instances (STA-0126), and
+``insert_buffer`` with the global-route source set before the legaliser had
+a grid (signal 8 in ``Opendp::pointOffMacro``); the locked pass that builds
+the grid comes from the second. In the first trial the slew buffers on ``u_cmd_router``'s lane 7 enable
 tree (``held_lane[7]`` into ``lane_cmd_data``) took 65 ps of setup, as the
 halo did in run 26c; sizing the new cells alone won it back before
 routing. Run 27's two markers on ``u_cmd_router/net14463`` came back after
@@ -267,7 +271,8 @@ did not change):
    top-scan-shift, lane-scan-shift, top-reset-xcheck, lane-reset-xcheck,
    lane-stage-margins, lane-rc-correlation: PASS
 
-Every own check passes on run 28. Flat timing, which reads both netlists and
+Every own check passes on run 28. ``make own-check-faults`` on run 28's
+databases then ended ``every own check failed on its bad input``. Flat timing, which reads both netlists and
 both SPEF files, agrees with the closure round's extraction: setup +1.7 ps
 and hold +6.2 ps at SS in function mode.
 

@@ -295,4 +295,4 @@ The project's own checks beside the sign-off command:
 | flat timing | PASS in both modes at both corners: slow func setup +1.7 ps, hold +6.2 ps; fast func hold +8.1 ps; slow shift hold +16.2 ps, fast shift hold +6.5 ps. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 28 |
 | RC correlation | lane PASS; top PASS (M7 C +4.1%, M3 C -2.1%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 28 |
 | stage margins | lane PASS; top PASS (gaps 17.6, 2.2, 3.7 ps) | `make lane-stage-margins` and `make top-stage-margins` on run 28 |
-| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 26b (cd46080); 6669887 |
+| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 28 (7a2a79a); 6669887 |
