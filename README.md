@@ -67,7 +67,8 @@ and slew on high-fanout nets (runs record 21). Run 26b stays the best
 sign-off result of the top up to run 28.
 Run 28 (top, built at eb8d538 and d341d72, the flow of 7a2a79a, on run
 27's lane) balances the clock taps with HB1xp67 stages, which draw 2.8
-times less power than the BUFx4 stages they replace, and adds a closure
+times less power for the same delay than the BUFx4 stages they replace,
+and adds a closure
 round after the swap round (`make top-fix`): port-register skew, hold
 cells, slew buffers sized back to the setup margin, and a new route of the
 nets that change. Its route ended with no marker, and at sign-off routing,
