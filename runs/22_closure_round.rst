@@ -248,6 +248,33 @@ is 54.9 ps at TT. Run 28 passes 27 checks, against run 26b's 25 and run
 routing, LVS, DRC, slack, IR and record are removed; the clocks and
 electrical rows carry run 28's figures.
 
+Probe 28b: no move onto a net that drives other tree buffers
+=============================================================
+
+Outside make, on a copy of run 28's swap round, the closure round ran with
+one change in ``port_skew.tcl``: a candidate net that drives any tree buffer
+besides the one that the register bypasses is not taken. It moved only
+``cmd_ready`` (onto ``net16308``) and left both ``held_valid`` registers,
+whose next net up drives a second leaf buffer. Its route, 8 threads, ended
+with no marker; the counts below come from one session on each round's own
+extraction (``port_register_names`` and ``::clock_arrival``), which gives
+run 28's 16 registers over as the sign-off does:
+
+.. code-block:: text
+
+   fix: port skew after the route: farthest u_evt_broadcast/held_valid$_SDFF_PN0_/CLK at +60.0 ps (slow), 1.08 of the limit
+   fix: slew pins 210 to 34, hold endpoints under 5 ps 4, under 0 ps after 0; setup 4.3 to 3.4 ps,
+        hold -6.7 to 6.2 ps (scan_en free before); 59 nets routed again in 1 router runs, 0 markers
+   count: core_clk slow 10 of 171 port registers over 55.55 ps    (run 28: 16)
+   count: feed_clk fast 1 of 1742 port registers over 62.05 ps   (run 28: 1; the sign-off read 0 of 1741)
+
+So even with no branch loaded, ten port registers of tap N0's leaves are
+over the limit after the route where three were before it: the route of
+the 59 changed nets moved the leaves themselves. Neither form of the move
+meets the limit, and the probe was not signed off. The flow keeps run 28's
+form. The last line shows one register more in the flow's own count than in
+the sign-off's at FF, which was not traced.
+
 Own checks on run 28
 ====================
 

@@ -885,3 +885,14 @@ this folder.
      - \-
      - \-
      - \-
+   * - top
+     - probe outside make on run 28's swap round, 8 threads (run 28b)
+     - 7a2a79a's closure round, no clock-pin move onto a net that drives other tree buffers
+     - closure round, routed; not signed off
+     - +3.4
+     - 0
+     - +6.2 / +8.1
+     - 7 gcells
+     - 0
+     - 4,699.0
+     - 32,976
