@@ -193,6 +193,14 @@ came later: after the route the farthest port register is
 figure to the tenth. The estimate that chose the move takes the bypassed
 buffer's input arrival and leaves that load out.
 
+The round also stopped too early. Counted afterwards in one session on the
+swap round's extraction (``port_register_names`` and ``::clock_arrival``,
+the counts below), 11 port registers were over the limit at SS before the
+round, not three. After each move the net that took the new pin was timed
+without its extracted wire, since its SPEF no longer matched its pins, so
+the leaves below it looked early, the farthest register fell under the
+target and the loop ended. The three moves were judged on that reading.
+
 A second round from the first (``FIX_ROUND=2``, 6b63a06 and 2859389, not
 kept) moved 13 more registers of those leaves one level up, each at 1.01
 to 1.03 of the limit, and stopped in ``repair_design``:
@@ -268,12 +276,18 @@ run 28's 16 registers over as the sign-off does:
    count: core_clk slow 10 of 171 port registers over 55.55 ps    (run 28: 16)
    count: feed_clk fast 1 of 1742 port registers over 62.05 ps   (run 28: 1; the sign-off read 0 of 1741)
 
-So even with no branch loaded, ten port registers of tap N0's leaves are
-over the limit after the route where three were before it: the route of
-the 59 changed nets moved the leaves themselves. Neither form of the move
-meets the limit, and the probe was not signed off. The flow keeps run 28's
-form. The last line shows one register more in the flow's own count than in
-the sign-off's at FF, which was not traced.
+The same count on the swap round's own extraction, before either round:
+
+.. code-block:: text
+
+   count: core_clk slow 11 of 171 port registers over 55.55 ps
+   count: feed_clk fast 1 of 1742 port registers over 62.05 ps
+
+So with no branch loaded one register (``cmd_ready``) came in and ten
+stay over; with run 28's two further moves, 16 are over. Neither form of
+the move meets the limit, and the probe was not signed off. The flow keeps
+run 28's form. The ``feed_clk`` line shows one register more in the flow's
+own count than in the sign-off's at FF, which was not traced.
 
 Own checks on run 28
 ====================
@@ -318,9 +332,11 @@ What went unchecked
   work.
 * The port-skew move times the register on the new net with the bypassed
   buffer's input arrival and leaves out the load that the new branch adds to
-  that net. Run 28 shows the cost: three moves brought one register in and
-  put 16 over. A move onto a net that drives other tree buffers is the case
-  that failed; it is not yet excluded.
+  that net, and after a move the net is timed without its extracted wire,
+  which ended the loop with 11 registers over read as none. Run 28 shows
+  the cost: from 11 over before the round to 16 after it. A move onto a net
+  that drives other tree buffers is the case that failed; it is not yet
+  excluded in the flow (probe 28b excluded it and left 10 over).
 * The slew buffers are sized on global-route estimates of the nets they
   make. 34 pins stayed over the limit after the route, against 210 before
   the round; the estimate's under-read on those nets was not measured.

@@ -131,11 +131,14 @@ Each item names run 28, whose flow is the one on the main line.
 - Top port skew: `core_clk` 58.7 ps at SS against 55.55 ps, 16 of 169 port
   registers over, all on tap N0's leaves `clknet_4_10` and `clknet_4_15`
   (`held_lane[*]` and `held_valid` of the command router and the event
-  broadcast). Before the closure round three registers were over, worst
-  `u_cmd_router/cmd_ready` at 66.1 ps behind two wire-repair buffers of
-  its own; the round moved it and the two `held_valid` registers up their
-  branches, and the two moves onto `clknet_3_5_0` and `clknet_3_7_0`
-  loaded the leaves below them. The taps are balanced on the mean of all
+  broadcast). Before the closure round 11 registers were over (the flow's
+  own count on the swap round's extraction), worst `u_cmd_router/cmd_ready`
+  at 66.1 ps behind two wire-repair buffers of its own. The round moved it
+  and the two `held_valid` registers up their branches; the two moves onto
+  `clknet_3_5_0` and `clknet_3_7_0` loaded the leaves below them, and after
+  each move the round timed that net without its extracted wire, so it saw
+  the others as met. Probe 28b, with no move onto a net that drives other
+  tree buffers, left 10 over. The taps are balanced on the mean of all
   their registers, so port registers on a tap's late leaves stay late:
   candidates are a tap of their own for the north channel's port
   registers, or balancing each tap on its port registers, and no move onto
