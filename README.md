@@ -195,7 +195,7 @@ Other targets:
 |---|---|
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
 | `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires; `lane-final` starts from the lane's |
-| `make top-fix` | closure round on the top after its swap round: port-register skew by tree-cell flavour, hold cells, slew buffers sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets; `top-final` starts from it |
+| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch), hold cells, slew buffers sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets; `top-final` starts from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | top stages in `build/sts_top/` |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of every chain of a level, on its final netlist |
