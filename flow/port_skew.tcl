@@ -8,9 +8,9 @@
 # which the SDC sources): each register's active edge midway between early
 # and late, clock gates and macros left out.
 
-# {instance name} of the registers that an input port reaches or that reach
-# an output port, clock ports left out, found by the timed paths from and to
-# the ports
+# {instance name: database name} of the registers that an input port
+# reaches or that reach an output port, clock ports left out, found by the
+# timed paths from and to the ports
 proc port_register_names {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -32,7 +32,8 @@ proc port_register_names {} {
       if {[get_pins -quiet $pin] eq ""} {
         continue
       }
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+      set cell [get_cells -of_objects $pin]
+      dict set names [get_full_name $cell] [[sta::sta_to_db_inst $cell] getName]
     }
   }
   return $names

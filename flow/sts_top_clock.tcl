@@ -136,7 +136,8 @@ proc pick_leaf {leaves name x y} {
 # One tap for each region of a clock's sinks, at the centre of the sinks,
 # hung on its leaf through a link that turns on the leaf's channel. The
 # gates of one region (REGION_gateN) share a hub, so that a leaf drives one
-# link for each region rather than one for each gate. Returns the taps.
+# link for each region rather than one for each gate. A region's port
+# registers (REGION_port, or REGION_portN when they stand apart) hang on the region's own leaf. Returns the taps.
 proc region_taps {clock sinks leaves} {
   global cts
   set members {}
@@ -159,7 +160,7 @@ proc region_taps {clock sinks leaves} {
     if {[regexp {^(.+)_gate\d+$} $region -> base]} {
       set leaf [lsearch -inline -index 0 $hubs $base]
     } else {
-      set leaf [pick_leaf $leaves $region $x $y]
+      set leaf [pick_leaf $leaves [regsub {_port\d*$} $region {}] $x $y]
     }
     lassign $leaf name net leaf_x leaf_y
     set net [clock_link ${clock}_tap_$region $net $leaf_x $leaf_y $x $y]

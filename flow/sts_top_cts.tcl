@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] sts_top_clock.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
 
 load_database 3_place.odb
 read_lane_views
@@ -22,6 +23,19 @@ clock_geometry
 # edge and at the crossings of the stream ranks. Each clock gate gets a tap
 # of its own, because the tree builder balances a gate's registers apart
 # from every other sink.
+#
+# core_clk's port registers (REGION_port) get a tap of their own in each
+# region too. The sign-off holds them within 5% of the period of their
+# mean, and the balancing below sets each tap's mean, not the spread of the
+# branches under it: in run 28 the 16 held_lane registers of u_cmd_router
+# and u_evt_broadcast sat on the late leaves of tap N0, 57 to 59 ps after
+# the port registers' mean at SS, with every other port register within
+# 45 ps. feed_clk is left as it is: 1,741 of its registers are port
+# registers, so its taps' means are theirs already.
+set port_insts [dict create]
+foreach db_name [dict values [port_register_names]] {
+  dict set port_insts $db_name 1
+}
 set leaf_columns(core_clk) $lane_columns
 set leaf_columns(feed_clk) [lmap column {0 1 3} {lindex $column_centres $column}]
 foreach clock {core_clk feed_clk} {
@@ -42,6 +56,8 @@ foreach clock {core_clk feed_clk} {
     set region [clock_region $x $y $leaf_columns($clock)]
     if {[string match ICG* [$master getName]]} {
       set region ${region}_gate[incr gates]
+    } elseif {$clock eq "core_clk" && [dict exists $port_insts [[$iterm getInst] getName]]} {
+      set region ${region}_port
     }
     dict lappend sinks($clock) $region $iterm
   }
@@ -49,6 +65,63 @@ foreach clock {core_clk feed_clk} {
     puts [format "%-9s %-5s %5d sinks" $clock $region [llength $iterms]]
   }
 }
+
+# A region's port registers are split into groups whose members lie within
+# cts(leaf_wire) of another member of their group (single linkage), and
+# each group gets a tap. A register left 100 um or more from the rest, as
+# the reset synchronizer's first stage in N0 and u_cmd_router/cmd_ready in
+# N1 are, hung on one tap with them came 57 and 93 ps after the mean at SS
+# behind the buffers that the tree puts on the long leaf wire (trial at
+# CTS on run 28's placement).
+proc split_groups {iterms reach} {
+  set count [llength $iterms]
+  set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+  set group {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend group $index
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set a 0} {$a < $count} {incr a} {
+      lassign [lindex $points $a] xa ya
+      for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+        lassign [lindex $points $b] xb yb
+        set ga [lindex $group $a]
+        set gb [lindex $group $b]
+        if {$ga != $gb && abs($xa - $xb) + abs($ya - $yb) <= $reach} {
+          set low [expr {min($ga, $gb)}]
+          set group [lmap value $group {expr {$value == $ga || $value == $gb ? $low : $value}}]
+          set changed 1
+        }
+      }
+    }
+  }
+  set groups [dict create]
+  foreach iterm $iterms value $group {
+    dict lappend groups $value $iterm
+  }
+  return [dict values $groups]
+}
+
+set split [dict create]
+dict for {region iterms} $sinks(core_clk) {
+  if {![string match *_port $region]} {
+    dict set split $region $iterms
+    continue
+  }
+  set groups [split_groups $iterms [ord::microns_to_dbu $cts(leaf_wire)]]
+  if {[llength $groups] == 1} {
+    dict set split $region $iterms
+    continue
+  }
+  set number 0
+  foreach members $groups {
+    dict set split $region[incr number] $members
+    puts [format "%-9s %-5s %5d sinks" core_clk $region$number [llength $members]]
+  }
+}
+set sinks(core_clk) $split
 
 # ----------------------------------------------------------------------------
 # core_clk trunk

@@ -151,7 +151,8 @@ $(TOP_DIR)/channels.txt: $(TOP_DIR)/3_place.odb flow/sts_top_channels.tcl flow/s
 # ----------------------------------------------------------------------------
 
 $(TOP_DIR)/4_cts.hash: FORCE $(TOP_DIR)/3_place.odb $(TOP_VIEWS)
-	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_cts.tcl $(TOP_TREE_INPUTS) \
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_cts.tcl flow/sts_top_clock.tcl flow/port_skew.tcl \
+	  $(TOP_TREE_INPUTS) \
 	  $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
