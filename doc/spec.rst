@@ -458,6 +458,23 @@ scales from SS to FF by 1.9, a BUFx4's by 1.7, so at FF each 100 ps of
 chain at SS arrives about 5.5 ps earlier than a BUFx4 chain would; run 28's
 longest chain, 25 stages at ``feed_clk_tap_C0``, is about 525 ps at SS.
 
+``core_clk``'s port registers (those on a path from or to a port, 169 at
+sign-off) get taps of their own: in each region they form one tap, or
+several where they stand more than 50 um apart (single linkage at the leaf
+wire length), hung on the region's own leaf. The balancing sets a tap's
+mean arrival, not the spread of the branches below it, and up to run 28 the
+port registers shared their regions' taps: the 16 ``held_lane`` registers
+of the router and the broadcast sat on late leaves of tap N0, 57 to 59 ps
+after the port registers' mean at SS, against the sign-off's 55.55 ps. With
+taps of their own, the tree stage put every ``core_clk`` port register
+within -8.4 to +10.2 ps of their mean at SS and -27.3 to +19.3 ps at FF, on
+run 28's placement and the placement estimate (e86afcf). A single tap for
+all of a region's port registers left the reset synchronizer's first stage
+(about 100 um west of N0's group) and ``u_cmd_router/cmd_ready`` (about 150
+um west of N1's) at +57 and +93 ps, behind the buffers that the tree puts
+on a long leaf wire, hence the split. ``feed_clk`` keeps its taps: 1,741 of
+its registers are port registers, so its taps' means are theirs already.
+
 ``feed_clk`` runs from the west edge along C to a tap at each stream rank
 and at each of the ranks' clock gates, and ``ring_clk`` drives only the ring
 port with a stock tree. The targets are port registers within 5% of the

@@ -34,12 +34,19 @@ set fix(hold_target)      5
 set fix(hold_cell)        HB1xp67_ASAP7_75t_R
 set fix(hold_cells_max)   4
 set fix(hold_setup_room)  30
-# On a routed block the repair times each net that it changes on its
-# global-route estimate, which read about half the extracted far-end slew of
-# a long net (runs record 21), and high-fanout nets that the estimates had
-# read as met missed by up to 225 ps in run 27 (fanout 90). So the slew
-# target keeps a 30% margin and fanout above 32 is split.
-set fix(slew_margin)      30
+# The slew repair estimates the nets that it changes from their placement
+# with a signal wire resistance of fix(slew_wire_res) kohm/um, and works to
+# fix(slew_margin) below the limit. On run 28's routed top the four worst
+# nets over the limit ran 141 to 156 um, mostly on M2 and M3, and their
+# extracted wire delay was 2.7 times what the fitted signal estimate (0.0208
+# kohm/um) gave. The global-route estimate read them at 45 to 185 ps
+# against 325 to 356 extracted, so the round of run 28 left them as they
+# were, or split net16208 with BUFx2 cells that reached 413 ps. At 0.0646
+# kohm/um the placement estimate read the four at -10% to +24% of the
+# extraction (probe on run 28's swap-round database). Fanout above 32 is
+# split.
+set fix(slew_wire_res)    0.0646
+set fix(slew_margin)      20
 set fix(max_fanout)       32
 set fix(route_attempts)   3
 # Port registers farther than fix(skew_target) of the sign-off's limit (5%
@@ -297,12 +304,16 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
     }
     set net [get_nets -quiet -of_objects $sta_pin]
     if {$net ne ""} {
-      dict set repair_nets [get_full_name $net] 1
+      dict set repair_nets [string map {\\ {}} [get_full_name $net]] 1
     }
   }
+  # The timer names a bus bit without the database's escapes
+  # (event_discards[16] for event_discards\[16\]); run 28's round held two
+  # such nets and left them over the limit.
   set held_nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $repair_nets [$net getName]]} {
+    if {[$net isSpecial] || [$net isDoNotTouch]
+        || [dict exists $repair_nets [string map {\\ {}} [$net getName]]]} {
       continue
     }
     $net setDoNotTouch 1
@@ -315,7 +326,22 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
     unset_dont_use [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]
     set_dont_use [concat $tech(dont_use) [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]]
     set_max_fanout $fix(max_fanout) [current_design]
+    # est:: gives farads a metre, set_wire_rc takes fF a micron
+    set_wire_rc -signal -resistance $fix(slew_wire_res) \
+      -capacitance [expr {[est::wire_signal_capacitance [lindex $corners 0]] * 1e9}]
+    est::set_parasitics_src placement
+    foreach pin [dict keys $slew_before] {
+      set sta_pin [get_pins -quiet $pin]
+      if {$sta_pin ne ""} {
+        puts [format "fix: %s %.1f ps extracted, %.1f ps on the repair's estimate" $pin \
+          [dict get $slew_before $pin] [pin_slew_ps $sta_pin]]
+      }
+    }
     repair_design -slew_margin $fix(slew_margin) -cap_margin $fix(slew_margin)
+    set slew_repaired [slew_misses ${stem}_slew_repaired.txt]
+    puts "fix: [dict size $slew_repaired] pins over the slew limit after the repair (changed nets on its estimate)"
+    est::set_parasitics_src global_routing
+    source [file join $::env(TECH_DIR) rc.tcl]
     set_max_fanout 100000 [current_design]
     unset_dont_use [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]
     set_dont_use $tech(dont_use)
