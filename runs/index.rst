@@ -896,3 +896,47 @@ this folder.
      - 0
      - 4,699.0
      - 32,976
+   * - top
+     - trial outside make on run 28's placement, 4 threads (run 29a)
+     - e86afcf's tree stage
+     - clock tree, port-register taps; port registers -8.4 to +10.2 ps of their mean at SS (placement estimate)
+     - -5.5
+     - -5.5
+     - +2.8 / +16.5
+     - \-
+     - \-
+     - 4,655.9
+     - 32,255
+   * - top
+     - trial outside make on run 28's swap round, 4 threads (run 29b)
+     - 436c632's closure round
+     - closure round, routed; 0 slew pins on the flow's extraction (run 28: 34); not signed off
+     - +1.3
+     - 0
+     - +6.5 / +8.1
+     - \-
+     - 0
+     - \-
+     - \-
+   * - top
+     - ``make top-eco THREADS=8`` (run 29), on run 27's lane, from run 27's placement
+     - e86afcf (tree), 436c632
+     - swap round after a route to no marker (18 passes, 43 min)
+     - +5.0
+     - 0
+     - -5.2 / +0.3
+     - 8 gcells
+     - 0
+     - 4,704.3
+     - 25,855 / 32,255 / 33,062
+   * - top
+     - ``make top-final THREADS=8`` (run 29)
+     - 436c632
+     - closure round and final; sign-off in runs record 23
+     - +4.8
+     - 0
+     - +4.6 / +7.7
+     - 8 gcells
+     - 0
+     - 4,713.0
+     - 25,855 / 32,255 / 33,111
