@@ -81,11 +81,58 @@ source /opt/signoff/sdc.tcl
 # (the top's flow settings name the slow one) takes the register that the
 # sign-off takes at that corner, by the sign-off's own rule and tie-break.
 # Any other session takes at_mean_arrival's words unchanged.
+#
+# A flat session (every lane's netlist linked in) sees the lanes' own
+# registers, which the sign-off leaves out with the lane as a macro: there
+# the mean fell about 95 ps after the top's port registers at SS (flat
+# timing on run 29, where the reference became a register of u_lane5), and
+# every port path was timed against a later edge than at sign-off. A
+# session that sees registers inside a lane takes the mean of the top's own
+# registers, and the register nearest it by at_mean_arrival's rule and
+# tie-break, so that flat timing holds the ports to the sign-off's budgets.
+proc sts_top_registers {pins} {
+  set kept {}
+  dict for {pin corners} $pins {
+    if {![regexp {^u_lane[0-7]/} [sta::get_full_name $pin]]} {
+      dict set kept $pin $corners
+    }
+  }
+  return $kept
+}
+
 proc sts_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own [sts_top_registers $pins]
+  if {[dict size $own] < [dict size $pins] && [dict size $own] > 0} {
+    set times {}
+    dict for {pin corners} $own {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+    set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set corners [expr {[info exists ::sts_reference_corner] ? [list $::sts_reference_corner] : [dict keys $means]}]
+    set ranked {}
+    dict for {pin values} $own {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name]} continue
+      set off 0
+      foreach corner $corners {
+        if {![dict exists $rising $name $corner]} continue
+        set off [expr {max($off, abs([dict get $rising $name $corner] - [dict get $means $corner]))}]
+      }
+      lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+      error "sts_port_reference: $name reaches no register of the top upright"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "sts_port_reference: $name from $label, the top's own registers ([format %.1f [sta::time_sta_ui $off]] from their mean)"
+    return [list -clock $name -reference_pin $pin]
+  }
   if {![info exists ::sts_reference_corner]} {
     return [at_mean_arrival $clock]
   }
-  lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means] || [dict size $means] == 1} {
     return [at_mean_arrival $clock]
   }
