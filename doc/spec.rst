@@ -474,6 +474,9 @@ all of a region's port registers left the reset synchronizer's first stage
 um west of N1's) at +57 and +93 ps, behind the buffers that the tree puts
 on a long leaf wire, hence the split. ``feed_clk`` keeps its taps: 1,741 of
 its registers are port registers, so its taps' means are theirs already.
+Routed and signed off (run 29, runs record 23), ``core_clk``'s port skew is
+48.1 ps at SS, 40.9 ps at TT and 36.4 ps at FF, its farthest register the
+one register of the S2 port tap, and clock slew at TT is 58.6 ps against 60.
 
 ``feed_clk`` runs from the west edge along C to a tap at each stream rank
 and at each of the ranks' clock gates, and ``ring_clk`` drives only the ring
@@ -515,7 +518,11 @@ together, and there the constraints take the register that sign-off picks
 at the slow corner, so that the flow's slow corner times every port as
 sign-off's does; the register nearest both corners' means at once lay 42.5
 ps later at SS on the stream ports and hid a hold miss there (runs records
-19 and 20). On
+19 and 20). A flat session, which links every lane's netlist in, sees the
+lanes' registers as well, whose mean lay about 95 ps after the top's at SS
+in run 29; there the constraints take the mean of the top's own registers
+and the register nearest it, so that flat timing holds the ports to the
+sign-off's budgets (runs record 23). On
 interim lane views this cost the event inputs 113 ps at SS at global route
 (1,074 ps against 960 ps, run 16). With the trunk's splits taken out the
 worst port path at global route went from -85.8 ps (run 16b) to -22.6 ps
@@ -606,7 +613,9 @@ balanced them with ten or more BUFx4 stages each, placed beside the gate,
 and run 27 read 1.81% there. With HB1xp67 stages (section 4.2), which draw
 2.8 times less power for the same delay, run 28 reads 1.60% (10.1 mV at
 ``feed_clk_tap_S1_gate24``) on VSS and 1.61% (10.1 mV, at ``u_lane2``) on
-VDD, for 336.8 mW in all (runs record 22).
+VDD, for 336.8 mW in all (runs record 22). Run 29, whose port taps add
+their own delay stages in channels N and S, reads 1.594% (10.0 mV, at the
+same gate) on VSS and 1.609% on VDD, for 336.96 mW (runs record 23).
 
 6 Stage margins
 ===============

@@ -12,8 +12,8 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 ![Routed lane](doc/images/sts_lane_final.png)
 
 The routed lane above (run 16, repeated by runs 26 and 27) and the top
-(`doc/images/sts_top_final.png`, run 28, and its placement in
-`doc/images/sts_top_place.png`, run 27, which run 28 repeated) are drawn by `flow/image.py` from their databases: macros in
+(`doc/images/sts_top_final.png`, run 29, and its placement in
+`doc/images/sts_top_place.png`, run 27, which runs 28 and 29 kept) are drawn by `flow/image.py` from their databases: macros in
 grey, standard cells coloured by unit, fill left out.
 
 The design is **not signed off**. It is signed off only when one `make
@@ -73,9 +73,20 @@ round after the swap round (`make top-fix`): port-register skew, hold
 cells, slew buffers sized back to the setup margin, and a new route of the
 nets that change. Its route ended with no marker, and at sign-off routing,
 DRC, LVS, slack, IR drop and power pass; `core_clk` port skew and 34 slew
-pins stay open (runs record 22). It is the best sign-off result of the top
-so far, and its figures are in `runs/signoff.csv`.
-What is open is listed in `signoff/pending` and below.
+pins stay open (runs record 22).
+Run 29 (top, built at e86afcf and 436c632 from run 27's placement, on run
+27's lane) gives `core_clk`'s port registers clock taps of their own and has
+the closure round size its slew buffers on an estimate with the extracted
+wire's resistance. Its top sign-off gives **SIGNOFF PASS** (29 checks passed), the
+first for the top: port skew 48.1 ps at SS against 55.55, no slew pin over,
+setup +4.8 ps at SS, hold +4.6 ps at SS and +7.7 ps at FF. Every own check
+passes on it, flat timing once the SDC takes the sign-off's port reference
+in a flat session too (1dea219; runs record 23). Its figures are in
+`runs/signoff.csv`. Both levels have now passed sign-off, but in separate
+runs on separate builds (lane run 27 at 3c57736, top run 29), so the
+design stays not signed off until one uninterrupted `make -j2 signoff`
+from a clean checkout repeats them.
+What is open is listed in `signoff/pending` (empty since 0bcf65b) and below.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -101,59 +112,58 @@ with `--only` on the same databases (runs record 16).
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| core clock, top | 900 MHz | sign-off: setup +1.7 ps at SS (`u_cmd_router/held_lane[7]` into `lane_cmd_data[322]`), hold +6.2 ps at SS (`feed_in_tdata[271]` into the first rank) and +3.5 ps at FF (`cmd_valid` into `u_cmd_router/held_price[4]`), both modes, 22,216 timed endpoints; flow: setup +5.4 ps at global route, -88.4 ps routed, +4.3 ps after 46 threshold swaps, +1.7 ps after the closure round | run 28, d341d72 |
+| core clock, top | 900 MHz | sign-off: setup +4.8 ps at SS (`cmd_data[87]` into `u_cmd_router/held_lane[6]`), hold +4.6 ps at SS (`feed_in_tdata[266]` into the first rank), +10.0 ps at TT and +7.7 ps at FF, both modes, 22,216 timed endpoints; flow: setup +10.1 ps at global route, -31.0 ps routed, +5.0 ps after 62 threshold swaps, +4.8 ps after the closure round | run 29, 436c632 |
+| | | run 28 for comparison: setup +1.7 ps at SS, hold +6.2 ps at SS and +3.5 ps at FF | run 28, d341d72 |
 | | | run 26b for comparison: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
-| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 32,059 after the tree, 32,934 routed, 32,976 after the closure round (run 27: 25,855, 31,825, 32,608) | run 28 |
+| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 32,255 after the tree, 33,062 routed, 33,111 after the closure round (run 28: 32,059, 32,934, 32,976) | run 29 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
-| channel use (R8) | the channels route | 7 overflowing gcells at global route (run 27: 21; run 20: 951), 5 of them at `u_lane1`'s west edge (x = 212.6 um, y = 288 to 302 um); detailed route from 10,210 to 0 violations in 8 passes (50 min 11 s on 8 threads), and 0 after the closure round's new route of 63 nets | run 28 |
-| SLVT share | at most 28% of cells a level | lane 1.6%, top 0.9% | run 16; run 28 |
+| channel use (R8) | the channels route | 8 overflowing gcells at global route (run 28: 7; run 20: 951); detailed route from 10,518 to 0 violations in 18 passes (43 min 5 s on 8 threads), and 0 after the closure round's new route of 66 nets | run 29 |
+| SLVT share | at most 28% of cells a level | lane 1.6%, top 1.0% | run 16; run 29 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
-| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 58.7 ps at SS against 55.55 (`u_cmd_router/held_lane[4]`, 16 of 169 over), 25.0 ps at FF; `feed_clk` 22.7 ps against 62.05; clock slew 54.9 ps at TT (at most 60); run 26b met every bound (`core_clk` 42.0 ps, clock slew 39.8 ps) | run 28; run 26b |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 48.1 ps at SS, 40.9 ps at TT, 36.4 ps at FF against 55.55 (`u_rel_merge/g_pair[3].u_node.skid_data[5]`, 0 of 169 over); `feed_clk` 21.5, 27.0 and 32.5 ps against 62.05; clock slew 58.6 ps at TT (at most 60); run 28: `core_clk` 58.7 ps at SS, 16 over | run 29; run 28 |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
-| power, top | each lane at its own run's power | 336.8 mW, of which the eight lanes count 320.7 mW (run 27: 337.3 mW) | run 28 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top VDD 1.61% (10.1 mV, at `u_lane2`), VSS 1.60% (10.1 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 28 |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.1%, 387 nets; M5 C +3.1%; M3 C -2.1%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 28 |
-| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 17.6 ps from the final WNS of +1.7 ps, against 60; tree 2.2 against 35; global route 3.7 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 28 |
+| power, top | each lane at its own run's power | 336.96 mW, of which the eight lanes count 320.7 mW (run 28: 336.8 mW) | run 29 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 29 |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.0%, 375 nets; M5 C +3.5%; M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
+| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 14.5 ps from the final WNS of +4.8 ps, against 60; tree 10.3 against 35; global route 5.3 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 29 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF OPEN with 27 checks passed, clocks (port skew at SS) and electrical (34 slew pins at SS) open, nothing failed (runs record 22); run 26b: 25 passed, run 27: 22 passed | lane run 27 at 3c57736; top run 28 at d341d72 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 29 checks passed, port skew and slew met; run 28: SIGNOFF OPEN, 27 passed | lane run 27 at 3c57736; top run 29 at 436c632, signed off at 0bcf65b |
 
 ## Open work
 
-Each item names run 28, whose flow is the one on the main line.
+Each item names run 29, whose flow is the one on the main line.
 
-- Top port skew: `core_clk` 58.7 ps at SS against 55.55 ps, 16 of 169 port
-  registers over, all on tap N0's leaves `clknet_4_10` and `clknet_4_15`
-  (`held_lane[*]` and `held_valid` of the command router and the event
-  broadcast). Before the closure round 11 registers were over (the flow's
-  own count on the swap round's extraction), worst `u_cmd_router/cmd_ready`
-  at 66.1 ps behind two wire-repair buffers of its own. The round moved it
-  and the two `held_valid` registers up their branches; the two moves onto
-  `clknet_3_5_0` and `clknet_3_7_0` loaded the leaves below them, and after
-  each move the round timed that net without its extracted wire, so it saw
-  the others as met. Probe 28b, with no move onto a net that drives other
-  tree buffers, left 10 over. The taps are balanced on the mean of all
-  their registers, so port registers on a tap's late leaves stay late:
-  candidates are a tap of their own for the north channel's port
-  registers, or balancing each tap on its port registers, and no move onto
-  a net that drives other tree buffers. Runs 27 and 28 are two attempts;
-  run 26b's 42.0 ps is the best figure.
-- Top slew: 34 pins over 320 ps at SS (13 at TT, 8 at FF), worst 413 ps on
-  `u_rel_merge`'s skid scan-enable net and `wire16216`, on nets that the
-  closure round buffered on their global-route estimate; 210 pins before
-  the round. This is the fifth attempt (25b, 25f, 26c, 27, 28) and run
-  28's figure is the best.
+- No uninterrupted `make -j2 signoff` from a clean checkout has run on the
+  present flow. Run 29's top was built by `make top-eco` and `make
+  top-final` from run 27's placement, on run 27's lane, and signed off in a
+  copy of its build; its own checks ran as separate targets. The SDC
+  changed after its build (1dea219, flat sessions only), which the stamps
+  count, so the next build runs the top again from synthesis.
+- The flow's list of port registers takes in the three reset synchronizers'
+  first stages, which sign-off does not count (171, 1,742 and 69 registers
+  against 169, 1,741 and 67). In run 29 that gave the core reset
+  synchronizer a port tap of its own and had the closure round swap one
+  `feed_clk` tree buffer to RVT for `u_reset_sync/u_feed.stage_first`. A
+  filter on unclocked path ends gives sign-off's counts (probe, runs record
+  23); it is not in the flow, so that the next clean build can repeat run
+  29.
+- Thin margins at sign-off: clock slew 58.6 ps at TT against 60, the worst
+  slew pin 318.2 ps against 320 (`u_lane3/scan_in[2]`), `core_clk` port
+  skew 48.1 ps against 55.55, setup +4.8 ps and hold +4.6 ps at SS.
+- The placement estimate reads the wire delay of long nets on M2 and M3
+  about 2.7 times short of the extraction, although the RC correlation
+  passes on every layer; only the closure round's slew step allows for it
+  (runs record 23). Setup falls from +10.1 ps at global route to -31.0 ps
+  routed.
 - The closure round's retry after a DRT-1231 stop has never run, and a
   second round from the first stops with RSZ-0074 (runs record 22).
-- No uninterrupted `make -j2 signoff` has run on the present flow: run
-  28's top was built by `make top-eco` and `make top-final`, and its
-  sign-off and own checks ran as separate targets on a lane built in run 27.
 
 ## Use
 
@@ -195,7 +205,7 @@ Other targets:
 |---|---|
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
 | `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires; `lane-final` starts from the lane's |
-| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch), hold cells, slew buffers sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets; `top-final` starts from it |
+| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch), hold cells, slew buffers on an estimate with the extracted wire's resistance and sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets; `top-final` starts from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | top stages in `build/sts_top/` |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of every chain of a level, on its final netlist |
@@ -293,10 +303,10 @@ The project's own checks beside the sign-off command:
 
 | check | result | run |
 |---|---|---|
-| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 27's lane (run 28's session) |
-| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 28 |
-| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 28 |
-| flat timing | PASS in both modes at both corners: slow func setup +1.7 ps, hold +6.2 ps; fast func hold +8.1 ps; slow shift hold +16.2 ps, fast shift hold +6.5 ps. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 28 |
-| RC correlation | lane PASS; top PASS (M7 C +4.1%, M3 C -2.1%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 28 |
-| stage margins | lane PASS; top PASS (gaps 17.6, 2.2, 3.7 ps) | `make lane-stage-margins` and `make top-stage-margins` on run 28 |
+| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 27's lane (run 29's session) |
+| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 29 |
+| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 29 |
+| flat timing | PASS in both modes at both corners with the SDC of 1dea219: slow func setup +4.8 ps, hold +4.6 ps; fast func hold +7.7 ps; slow shift hold +24.8 ps, fast shift hold +7.7 ps. With the SDC that built run 29 it failed at slow func (setup -9.8 ps, `cmd_data[87]` into `u_cmd_router/held_lane[6]`): the flat session took a lane register as the port reference, about 95 ps after the top's mean (runs record 23). Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 29 (at 436c632, then with its own `FLAT_DIR` at 1dea219) |
+| RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
+| stage margins | lane PASS; top PASS (gaps 14.5, 10.3, 5.3 ps) | `make lane-stage-margins` and `make top-stage-margins` on run 29 |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 28 (7a2a79a); 6669887 |
