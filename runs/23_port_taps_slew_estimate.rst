@@ -251,9 +251,12 @@ Not run
 * No uninterrupted ``make -j2 signoff`` from an empty build: run 29 reuses
   run 27's synthesis, floorplan and placement and run 27's lane (built at
   3c57736, no lane input changed since).
-* ``make own-check-faults`` was not run again: no own check's script
-  changed. The flat-timing rerun with the new SDC was ``make flat-timing``
-  with its own ``FLAT_DIR``, on the same databases.
+* The flat-timing rerun with the new SDC was ``make flat-timing`` with its
+  own ``FLAT_DIR``, on the same databases, not the ``make signoff`` chain.
+* ``make own-check-faults THREADS=8`` on run 29 at b41254a ended "every own
+  check failed on its bad input". ``make ci THREADS=8`` at b41254a, in a
+  work tree of its own with an empty build folder and an empty ``HOME``,
+  passed in 1,125 s.
 
 Sign-off of run 29 with the rows removed
 ========================================
