@@ -7,7 +7,7 @@ SIGNOFF_LOG ?= $(SIGNOFF_DIR)/make_signoff.txt
 OWN_CHECKS  ?= lane-scan-shift lane-reset-xcheck top-scan-shift top-reset-xcheck flat-timing \
                lane-rc-correlation top-rc-correlation lane-stage-margins top-stage-margins
 
-.PHONY: signoff signoff-build signoff-lane signoff-top
+.PHONY: signoff signoff-build signoff-lane signoff-top signoff-own
 
 signoff-build: lane-final lane-views top-final
 
@@ -27,7 +27,19 @@ signoff-top: signoff-lane lane-views top-final
 	-signoff run signoff/sts_top.toml -j $(THREADS) > $(SIGNOFF_DIR)/sts_top.log 2>&1
 	@tail -1 $(SIGNOFF_DIR)/sts_top.log > $(SIGNOFF_DIR)/sts_top.verdict
 
-signoff: signoff-top
+# The own checks read only the flow's files, never the sign-off's folder, so
+# under make -j2 they run while the top is signed off. Each check's result
+# is written to its own file, and a check without a result counts as failed.
+signoff-own: lane-final lane-views top-final
+	@mkdir -p $(SIGNOFF_DIR)
+	@for check in $(OWN_CHECKS); do \
+	  rm -f $(SIGNOFF_DIR)/$$check.result; \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
+	  code=$$?; \
+	  echo "$$check: $$([ $$code -eq 0 ] && echo PASS || echo FAIL) (exit $$code)" > $(SIGNOFF_DIR)/$$check.result; \
+	done
+
+signoff: signoff-top signoff-own
 	@: > $(SIGNOFF_LOG)
 	@status=0; \
 	for level in sts_lane sts_top; do \
@@ -35,9 +47,12 @@ signoff: signoff-top
 	  grep -q "SIGNOFF PASS" $(SIGNOFF_DIR)/$$level.verdict || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
-	  code=$$?; \
-	  echo "$$check: $$([ $$code -eq 0 ] && echo PASS || echo FAIL) (exit $$code)" | tee -a $(SIGNOFF_LOG); \
-	  [ $$code -eq 0 ] || status=1; \
+	  if [ -f $(SIGNOFF_DIR)/$$check.result ]; then \
+	    line=$$(cat $(SIGNOFF_DIR)/$$check.result); \
+	  else \
+	    line="$$check: FAIL (no result)"; \
+	  fi; \
+	  echo "$$line" | tee -a $(SIGNOFF_LOG); \
+	  case "$$line" in "$$check: PASS (exit 0)") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
