@@ -7,14 +7,17 @@ Integration notes
 ===================
 
 Each engine chip carries two ``sts_top`` blocks, one for each matching core.
-In run 17 the block is a hard macro of 813.312 x 305.664 um that contains
+In run 29 the block is a hard macro of 813.312 x 305.664 um that contains
 eight copies of the hardened lane partition (``sts_lane``, 188.514 x 135.0 um,
-run 16) in two rows of four, and it is delivered as the views of section 7.
+run 27) in two rows of four, and it is delivered as the views of section 7.
 This document states what the chip must provide and what it may rely on.
-Every measured figure names the run that produced it. Figures of run 17 are
-those of the final databases of ``make top-final THREADS=8`` at commit
-66ca0a0 on the lane of run 16, as recorded in runs record 16; the block is
-not signed off, and its detailed route is bounded to two iterations.
+Every measured figure names the run that produced it. Figures of run 29 are
+those of the final databases of ``make top-eco`` and ``make top-final
+THREADS=8`` at commit 436c632 on the lane of run 27 (built at 3c57736), as
+recorded in runs record 23. Each level gave SIGNOFF PASS in its own run
+(lane run 27, top run 29, signed off at 0bcf65b); the block counts as signed
+off only once one ``make -j2 signoff`` run from a clean checkout repeats
+both (see the README).
 Budgets, periods and reset lengths are set by the constraints and the
 interface specification, not by a run.
 
@@ -26,19 +29,21 @@ interface specification, not by a run.
 
 The block's pins sit on the edges below. The chip's routing to them must
 arrive from outside the block on the pin's own layer. Positions are in um
-from the block's lower-left corner and come from the final layout of run 17.
+from the block's lower-left corner and come from the final layout of run 29,
+read from its database.
 
 ===========================================  =====  =====  ============================
 pins                                         edge   layer  position
 ===========================================  =====  =====  ============================
-``cmd_*``, ``evt_*``                         north  M5     x 403.8 to 526.4
-``core_clk``, ``core_rst_n``                 north  M5     x 524.8 and 408.8
-``scan_en``, ``scan_in``, ``scan_out``       north  M5     x 286.7 to 526.6
-``rel_*``                                    south  M5     x 405.1 to 408.2
-``feed_in_*``, ``feed_clk``, ``feed_rst_n``  west   M4,    y 2.3 to 303.0, in the three
-                                                    M6     channel rows
+``cmd_*``, ``evt_*``                         north  M5     x 402.0 to 524.9
+``core_clk``, ``core_rst_n``                 north  M5     x 523.3 and 410.7
+``scan_en``, ``scan_in``, ``scan_out``       north  M5     x 288.2 to 525.1
+``rel_*``                                    south  M5     x 404.3 to 411.0
+``feed_in_*``, ``feed_clk``, ``feed_rst_n``  west   M4,    y 2.7 to 303.9, in the three
+                                                    M6     channel rows; the clock and
+                                                           reset at y 160.9 and 160.8
 ``ring_*``, ``ring_clk``, ``ring_rst_n``     west   M4     y 213.8 to 215.5
-``feed_out_*``                               east   M4,    y 1.4 to 302.3, in the three
+``feed_out_*``                               east   M4,    y 1.8 to 303.0, in the three
                                                     M6     channel rows
 ``VDD``, ``VSS``                             top    M9     the M9 straps of section 4
 ===========================================  =====  =====  ============================
@@ -64,27 +69,27 @@ relationship. The constraints time every port against the clock as it
 reaches the block's own registers, so the chip needs the mean clock arrival
 inside the block from the pin. It is given below in ps, measured over the
 top's registers (the lanes' registers and the memories are left out) on the
-final layout of run 17 with extracted parasitics, in function mode, as
-measured by ``make handoff``.
+final layout of run 29 with extracted parasitics, in function mode, as
+measured by ``make handoff`` at 1dea219.
 
 ============  =====  ===============  =======  =======  =======
 clock         edge   period (ps)      SS       TT       FF
 ============  =====  ===============  =======  =======  =======
-core_clk      north  1,111            826.8    628.9    513.8
-feed_clk      west   1,241            713.1    546.3    448.2
-ring_clk      west   10,000           108.3    80.2     64.5
+core_clk      north  1,111            823.8    619.2    500.8
+feed_clk      west   1,241            668.4    505.9    411.2
+ring_clk      west   10,000           106.7    79.1     63.5
 ============  =====  ===============  =======  =======  =======
 
 In shift mode every clock runs at 10,000 ps, and the mean arrival of
-``feed_clk`` becomes 713.1, 538.7 and 435.5 ps on the same databases. The
+``feed_clk`` becomes 672.2, 495.6 and 392.8 ps on the same databases. The
 others do not change.
 
 A signed-off block keeps the clock arrival at every port register within 5%
-of the period of the mean (55.6 ps for ``core_clk`` and 62.1 ps for
-``feed_clk``). Run 17 meets this for ``core_clk`` and ``ring_clk`` at every
-corner, and misses it for ``feed_clk`` at one of its 1,739 port registers
-(``u_feed_rank1/out_tlast``, 78.3 ps at SS), so the chip cannot yet rely on
-it for the stream's ``tlast``.
+of the period of the mean (55.55 ps for ``core_clk`` and 62.05 ps for
+``feed_clk``). Run 29's sign-off meets this at every corner: the widest
+distance from the mean is 48.1, 40.9 and 36.4 ps for ``core_clk`` at SS, TT
+and FF (``u_rel_merge/g_pair[3].u_node.skid_data[5]``), and 21.5, 27.0 and
+32.5 ps for ``feed_clk``.
 
 3 Port timing
 =============
@@ -122,10 +127,12 @@ clock's period there. The reset pins are not timed against a clock (section
 3.2 Timing at the ports
 -----------------------
 
-Run 17 does not yet meet the budgets. Its sign-off at SS gives a setup
-slack of -59.3 ps on ``cmd_data[86]`` into the command router, and 75 of
-10,438 endpoints miss, most of them command and event inputs. Hold at FF
-misses by 11.9 ps inside the block (the release merge), not at a port.
+Run 29 meets the budgets at every corner and mode. Its sign-off gives a
+setup slack of +4.8 ps at SS, on ``cmd_data[87]`` into the command router's
+``held_lane[6]``, and a hold slack of +4.6 ps at SS (``feed_in_tdata[266]``
+into the stream's first rank), +10.0 ps at TT and +7.7 ps at FF. Both
+worst paths start at a port, so a budget cannot be widened without a new
+run of the block.
 
 4 Power
 =======
@@ -157,10 +164,11 @@ rail's M9 strap under a 16 um pad. The block's static IR-drop budget is
 shared as 1.7% at the top and 0.8% inside each lane, so the whole 2.5% lies
 inside the block and the chip's own drop to the bumps comes on top.
 
-Run 17 gives 1.78% (11.2 mV) on ``VDD`` and 1.74% on ``VSS`` at the top,
-over its 1.7%, with each lane counted at the 40.09 mW of its own run (run 16)
-and the block at 338.05 mW at SS on the sustained workload. Inside the lane,
-run 16 gives 0.35% on ``VDD`` and 0.39% on ``VSS``, within its 0.8%. The
+Run 29's sign-off gives 1.609% (10.1 mV) on ``VDD`` and 1.594% on ``VSS``
+at the top, within its 1.7%, with each lane counted at the 40.09 mW of its
+own run (run 27, which repeats run 16) and the block at 336.96 mW on the
+sustained workload. Inside the lane, run 16 gives 0.35% on ``VDD`` and
+0.39% on ``VSS``, within its 0.8%. The
 specification gives each ``fakeram7_64x256`` 3.5 mW and each
 ``fakeram7_256x32`` 1.5 mW, which is 136 mW for the 48 memories of a block.
 
@@ -187,14 +195,14 @@ feed_rst_n    10 ns     both stream slices
 After ``core_rst_n`` rises, ``cmd_ready`` stays low until every lane has
 cleared its memories, about 260 ``core_clk`` cycles. The four-state reset
 simulation passes at both levels, in RTL and in the synthesized netlists
-(6ef795f, whose RTL and synthesized netlists run 17 shares).
+(``make lane-reset-xcheck`` and ``make top-reset-xcheck`` on run 29).
 
 6 Test
 ======
 
 In shift mode ``scan_en`` is high and every clock runs at 10 ns. The block
 has eight scan chains, each in one clock domain, with the lengths below from
-the scan reports of run 17. Each ``core_clk`` chain runs through the same
+the scan reports of run 29 and its lane. Each ``core_clk`` chain runs through the same
 chain of the eight lanes and then the top's own flops.
 
 =======  ==========  ===========  =====================================
@@ -207,7 +215,7 @@ chain    clock       flops        path
 =======  ==========  ===========  =====================================
 
 Each chain ends at the flop nearest its ``scan_out`` port, and the scan
-shift simulation of run 17 shifts every chain of the final netlists of both
+shift simulation of run 29 shifts every chain of the final netlists of both
 levels (``make top-scan-shift``).
 
 7 Hand-off views
@@ -218,7 +226,7 @@ levels (``make top-scan-shift``).
 
 ``make handoff`` writes the views below from the final databases of both
 levels, one folder a level, and fails unless every view is there and holds
-data. The chip needs the top's views. The lane's views serve a flat timing
+data. On run 29 and its lane it gave HANDOFF PASS at 1dea219. The chip needs the top's views. The lane's views serve a flat timing
 run and checks inside the block.
 
 =======  =====================================  =====================================
@@ -242,9 +250,10 @@ SDC      ``sts_top_func.sdc``,                  ``sts_lane_func.sdc``,
 
 The kit has no layout of the memories, so they are empty cells in both GDS
 files, and the chip's DRC and LVS must treat them as black boxes. The top's
-abstract keeps its M9 supply pins under the M9 obstruction, so a tool that
-checks the chip's connections to those pins against the obstruction reports
-them. The kit has one set of extraction rules, so the three SPEF files of a
+abstract keeps its supply pins (the M9 straps, and with them the M8 straps
+and the M1 and M2 rails at the outline) under the obstruction of every
+layer, so a tool that checks the chip's connections to those pins against
+the obstruction reports them. The kit has one set of extraction rules, so the three SPEF files of a
 level hold the same extraction under each corner's name. The memories have
 only a typical timing view, which every corner reads with a 10% derate, so
 arcs through an SRAM are estimates at SS and FF. The top's Liberty views take
@@ -252,10 +261,12 @@ each lane from the lane's view of the same corner, and all Liberty views were
 written from the function-mode constraints without the clock pin's driving
 cell. The top's SPEF holds the top's nets only. A flat timing run reads the
 netlists of both levels, the top's SPEF for each copy of the block and the
-lane's SPEF for each lane, by instance path. Such a run on run 17 and its
-lane gave setup -208.7 ps at SS in function mode, on the ``scan_in`` wires
-into the lanes' first scan flops, which the scan flop's unconditioned setup
-arc on SI times even with ``scan_en`` low, and hold -11.9 ps at FF.
+lane's SPEF for each lane, by instance path. Such a run (``make
+flat-timing``) on run 29 and its lane, with the SDC of 1dea219, met every
+check: in function mode setup +4.8 ps and hold +4.6 ps at SS, and hold
++7.7 ps at FF; in shift mode hold +24.8 ps at SS and +7.7 ps at FF. Its
+function sessions take the scan flops' SI pins off timing where ``scan_en``
+is held low, since the scan flop's SI setup arc is not conditioned on it.
 
 7.3 Two copies per chip
 -----------------------
