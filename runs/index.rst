@@ -940,3 +940,25 @@ this folder.
      - 0
      - 4,713.0
      - 25,855 / 32,255 / 33,111
+   * - lane
+     - ``make -j2 signoff THREADS=8`` from a clean checkout and an empty build folder (run 30)
+     - f8fe9ab
+     - final and sign-off; every database equal to run 27's; SIGNOFF PASS, 29 passed (runs record 24)
+     - +15.8
+     - 0
+     - +28.5 / +8.1
+     - \-
+     - 0 (router)
+     - 7,503.9
+     - 45,842 / 53,203 / 56,533
+   * - top
+     - same ``make`` run (run 30)
+     - f8fe9ab
+     - final and sign-off; every database equal to run 29's; SIGNOFF PASS, 30 passed; all nine own checks PASS (runs record 24)
+     - +4.8
+     - 0
+     - +4.6 / +7.7
+     - 8 gcells
+     - 0
+     - 4,713.0
+     - 25,855 / 32,255 / 33,111

@@ -11,82 +11,24 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 
 ![Routed lane](doc/images/sts_lane_final.png)
 
-The routed lane above (run 16, repeated by runs 26 and 27) and the top
-(`doc/images/sts_top_final.png`, run 29, and its placement in
-`doc/images/sts_top_place.png`, run 27, which runs 28 and 29 kept) are drawn by `flow/image.py` from their databases: macros in
+The routed lane above and the top (`doc/images/sts_top_final.png`, with its
+placement in `doc/images/sts_top_place.png`) are drawn by `flow/image.py`
+from run 30's databases, which equal runs 27 and 29 byte for byte: macros in
 grey, standard cells coloured by unit, fill left out.
 
-The design is **not signed off**. It is signed off only when one `make
-signoff` run from a clean checkout gives SIGNOFF PASS at both levels and the
-project's own checks pass. The lane gives SIGNOFF PASS on its own (run 16,
-built at 6ef795f, signed off at 5d709b9), and its own checks pass. The top
-(run 17, built at 66ca0a0) does not pass: its channels overflow at the
-stream ranks, its detailed route is bounded to two iterations, and routing,
-DRC, LVS, slack, port skew of one `feed_clk` register, slew and IR drop
-fail. Release 1.0 is commit 5c02039 (tag `release-1.0`), cut from these
-databases: with the release bars the lane gives SIGNOFF PASS and the top
-SIGNOFF FAIL (runs record 16).
-Run 18 rebuilt release 1.0 with `make -j2 signoff THREADS=8` from a clean
-checkout and an empty build folder, uninterrupted (5 h 29 min), then ran
-`make handoff` (HANDOFF PASS): every stage repeated runs 16 and 17 byte for
-byte, the lane gave SIGNOFF PASS, the top SIGNOFF FAIL as above, and the
-own checks failed on flat timing and the top's RC correlation and stage
-margins (runs record 17).
-Run 22 (top, ddfa58c's flow on run 16's lane) placed the stream ranks'
-N and S bits as bit slices, the contract match beside the first rank and
-the stream split by clock-gate group. Its crossings no longer overflow, its
-route was run to 20 iterations, and its sign-off meets slack and IR drop;
-routing, DRC and LVS stay open at pins on the die's edge, with port skew of
-one `core_clk` register and 50 slew pins (runs record 18).
-Run 25e (top, built at 1ae4cef, the flow of d99831b, on run 16's lane) keeps
-the edge pins clear of the grid's M7 pairs, puts the router's valid register
-in the match region and each C bit's gates in the first rank's region, and
-gives the grid's V6 cuts a pitch of their own. Its route ended with no
-marker in 8 iterations, and at sign-off routing, DRC, port skew, IR drop and
-setup pass; hold on one stream input (-28.2 ps at TT), one LVS short and 41
-slew pins stay open (runs record 19).
-Run 26 rebuilt both levels with `make -j2 signoff THREADS=8` from an empty
-build folder at 769533b: the lane again gave SIGNOFF PASS, and the top's
-flow now takes the port-budget reference that sign-off takes at SS and
-blocks M6 over each lane's whole outline. Its final stage from the swap
-round and its sign-off ran as run 26b (branch `run26b`): slack is met at
-every corner and mode (setup +5.2 ps at SS, hold +4.3 ps at FF), LVS and DRC
-pass, and the top fails on 3 router markers, with 49 slew pins open; every
-own check passes but the top's RC correlation (runs record 20). The make run
-itself stopped at a slew round that was then taken out of the flow, so no
-uninterrupted `make -j2 signoff` has run on the present flow.
-Run 27 (top, built at 3c57736 on a lane that repeated run 26) takes the
-refitted RC estimate into both levels, keeps cells clear of the M7 pairs'
-via stack columns in the north-south channels, and buffers the stream bits
-between the ranks at 120 um. Its route no longer meets the stack column,
-no stream bit is over the slew limit, and the top's RC correlation and
-every other own check run on it pass; but at sign-off it fails on more
-items than run 26b: one M6 short at `u_lane1`'s west edge (routing and
-LVS), hold at SS and FF, port skew of one `core_clk` register, VSS drop
-and slew on high-fanout nets (runs record 21). Run 26b stays the best
-sign-off result of the top up to run 28.
-Run 28 (top, built at eb8d538 and d341d72, the flow of 7a2a79a, on run
-27's lane) balances the clock taps with HB1xp67 stages, which draw 2.8
-times less power for the same delay than the BUFx4 stages they replace,
-and adds a closure
-round after the swap round (`make top-fix`): port-register skew, hold
-cells, slew buffers sized back to the setup margin, and a new route of the
-nets that change. Its route ended with no marker, and at sign-off routing,
-DRC, LVS, slack, IR drop and power pass; `core_clk` port skew and 34 slew
-pins stay open (runs record 22).
-Run 29 (top, built at e86afcf and 436c632 from run 27's placement, on run
-27's lane) gives `core_clk`'s port registers clock taps of their own and has
-the closure round size its slew buffers on an estimate with the extracted
-wire's resistance. Its top sign-off gives **SIGNOFF PASS** (29 checks passed), the
-first for the top: port skew 48.1 ps at SS against 55.55, no slew pin over,
-setup +4.8 ps at SS, hold +4.6 ps at SS and +7.7 ps at FF. Every own check
-passes on it, flat timing once the SDC takes the sign-off's port reference
-in a flat session too (1dea219; runs record 23). Its figures are in
-`runs/signoff.csv`. Both levels have now passed sign-off, but in separate
-runs on separate builds (lane run 27 at 3c57736, top run 29), so the
-design stays not signed off until one uninterrupted `make -j2 signoff`
-from a clean checkout repeats them.
-What is open is listed in `signoff/pending` (empty since 0bcf65b) and below.
+The design is **signed off**. Run 30 was one uninterrupted `make -j2
+signoff THREADS=8` from a clean checkout of f8fe9ab and an empty build
+folder (4 h 23 min). It gave SIGNOFF PASS at both levels (lane 29 checks
+passed, top 30 checks passed), and all nine own checks passed (runs record
+24). Every database it wrote equals the one of the earlier separate runs
+(lane run 27, top run 29), so the figures below hold for all three.
+
+The path there is in `runs/`: release 1.0 (commit 5c02039, runs record 16),
+whose top failed on overflowing channels, then the channel budget and
+stream slices (runs records 18 and 19), the port reference and the RC
+refit (records 20 and 21), the closure round (record 22) and the
+port-register taps and slew estimate (record 23). What stays open is listed
+under "Open work"; `signoff/pending` is empty.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -99,14 +41,11 @@ The table gives each target of the specification against the latest
 measurement, with the run that produced it and the commit whose files it ran
 on. Slow corner is SS at 0.63 V and 100 C. Timing on paths through an SRAM
 rests on the memories' typical-only views, and every top figure rests on the
-lane's abstract and timing views, so those figures are estimates. Run 16
-(lane) was built with `make lane-final THREADS=8` from an empty build folder
-and signed off with `signoff run signoff/sts_lane.toml -j 4`. Run 17 (top)
-was built with `make top-final THREADS=8` on run 16's lane, starting at the
-clock tree from run 16b's placement, and signed off with `signoff run
-signoff/sts_top.toml --record -j 8`; the checks that this run could not
-start, because the lane's TT view had not been written yet, were run again
-with `--only` on the same databases (runs record 16).
+lane's abstract and timing views, so those figures are estimates. Run 30
+(`make -j2 signoff THREADS=8` at f8fe9ab from an empty build folder) wrote
+the same databases as lane run 27 (which repeats run 16) and top run 29, so
+a figure named by run 16, 27 or 29 below is also run 30's, and its
+sign-off figures are the ones in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -134,26 +73,20 @@ with `--only` on the same databases (runs record 16).
 | stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 14.5 ps from the final WNS of +4.8 ps, against 60; tree 10.3 against 35; global route 5.3 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 29 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 29 checks passed, port skew and slew met; run 28: SIGNOFF OPEN, 27 passed | lane run 27 at 3c57736; top run 29 at 436c632, signed off at 0bcf65b |
+| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 29 checks passed; all nine own checks PASS | run 30, f8fe9ab |
 
 ## Open work
 
-Each item names run 29, whose flow is the one on the main line.
+None of these fails a check. Each names run 30, whose flow is the one on
+the main line.
 
-- No uninterrupted `make -j2 signoff` from a clean checkout has run on the
-  present flow. Run 29's top was built by `make top-eco` and `make
-  top-final` from run 27's placement, on run 27's lane, and signed off in a
-  copy of its build; its own checks ran as separate targets. The SDC
-  changed after its build (1dea219, flat sessions only), which the stamps
-  count, so the next build runs the top again from synthesis.
 - The flow's list of port registers takes in the three reset synchronizers'
   first stages, which sign-off does not count (171, 1,742 and 69 registers
   against 169, 1,741 and 67). In run 29 that gave the core reset
   synchronizer a port tap of its own and had the closure round swap one
   `feed_clk` tree buffer to RVT for `u_reset_sync/u_feed.stage_first`. A
   filter on unclocked path ends gives sign-off's counts (probe, runs record
-  23); it is not in the flow, so that the next clean build can repeat run
-  29.
+  23); it is not in the flow, which run 30 signed off as it stands.
 - Thin margins at sign-off: clock slew 58.6 ps at TT against 60, the worst
   slew pin 318.2 ps against 320 (`u_lane3/scan_in[2]`), `core_clk` port
   skew 48.1 ps against 55.55, setup +4.8 ps and hold +4.6 ps at SS.
@@ -164,6 +97,12 @@ Each item names run 29, whose flow is the one on the main line.
   routed.
 - The closure round's retry after a DRT-1231 stop has never run, and a
   second round from the first stops with RSZ-0074 (runs record 22).
+- Run 30's sign-off caught lane mutants 26 of 30 and 18 of 20, and top
+  mutants 29 of 30 and 17 of 20, within the bars. The six lane survivors
+  fall on the same RTL lines as the survivors in the table under
+  "Verification" (scrub, clear and queue logic), but each has not been
+  proven to be that table's mutant, and the four top survivors have not
+  been read.
 
 ## Use
 
@@ -195,8 +134,8 @@ The whole rebuild and sign-off of both levels is:
 
 It builds the lane to GDS, its abstract and timing views (one OpenROAD
 session a corner), the top to GDS, runs `signoff run` whole on the lane
-(beside the top's build, under `-j2`) and then on the top, and then the
-project's own checks. The verdicts and own-check results are collected in
+(beside the top's build, under `-j2`) and then on the top, with the
+project's own checks beside the top's sign-off. The verdicts and own-check results are collected in
 `build/signoff/make_signoff.txt`. It fails unless both
 levels give SIGNOFF PASS and every own check passes. Keep `THREADS` the same
 for every call: it is part of each stage's stamp, so another count reruns
@@ -302,7 +241,7 @@ caught 26 of 30 and 18 of 20; their survivors have not been read.
 | generation clear counter | counter not reset | the clear continues through reset and covers every row |
 | heap clear end | clear stops at row 247 | the 64-row memories are cleared several times over |
 
-The project's own checks beside the sign-off command:
+The project's own checks beside the sign-off command are below. Each passed again, with the same figures, as part of run 30's `make -j2 signoff` at f8fe9ab (runs record 24):
 
 | check | result | run |
 |---|---|---|
