@@ -143,6 +143,8 @@ Not run
 * ``make handoff`` was not part of the run. It ran on run 29's databases
   at 1dea219 (HANDOFF PASS), in a folder of its own, for the integration
   notes.
-* ``make own-check-faults`` and ``make ci`` were not rerun at f8fe9ab; the
-  last runs are those of runs record 23 at b41254a, whose checks and flow
-  are the same.
+* ``make own-check-faults THREADS=8`` ran after the make run, in the same
+  work tree on run 30's build (04:27 to 04:48, beside the end of the top's
+  sign-off), and ended "every own check failed on its bad input".
+* ``make ci`` was not rerun at f8fe9ab; the last run is that of runs record
+  23 at b41254a (1,125 s), whose checks are the same.

@@ -251,4 +251,4 @@ The project's own checks beside the sign-off command are below. Each passed agai
 | flat timing | PASS in both modes at both corners with the SDC of 1dea219: slow func setup +4.8 ps, hold +4.6 ps; fast func hold +7.7 ps; slow shift hold +24.8 ps, fast shift hold +7.7 ps. With the SDC that built run 29 it failed at slow func (setup -9.8 ps, `cmd_data[87]` into `u_cmd_router/held_lane[6]`): the flat session took a lane register as the port reference, about 95 ps after the top's mean (runs record 23). Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 29 (at 436c632, then with its own `FLAT_DIR` at 1dea219) |
 | RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
 | stage margins | lane PASS; top PASS (gaps 14.5, 10.3, 5.3 ps) | `make lane-stage-margins` and `make top-stage-margins` on run 29 |
-| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 29 (b41254a); 6669887 |
+| bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 30 (f8fe9ab); 6669887 |
