@@ -36,7 +36,8 @@
       "+test=r7_sequence",
       "+test=reset",
       "+test=scrub_race",
-      "+test=watermark_band"
+      "+test=watermark_band",
+      "+test=band_wrap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -245,8 +245,9 @@ class Lane:
         if op == OP_CANCEL:
             heap.cancel(handle)
             return []
-        offset = (price - self.base) & PRICE_MASK
-        if offset >= BAND:
+        # The band runs from the base to base + BAND - 1 as numbers
+        offset = price - self.base
+        if not 0 <= offset < BAND:
             return self.count([Release(REFUSED_BAND, side, handle, 0,
                                        offset & (BAND - 1), 0)])
         refusal = heap.insert(handle, offset)

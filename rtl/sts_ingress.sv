@@ -71,7 +71,7 @@ module sts_ingress #(
   logic        command_side;
   logic [10:0] command_handle;
   logic [31:0] command_price;
-  logic [31:0] command_offset;
+  logic [32:0] command_difference;
   logic        command_out_of_band;
   logic        event_valid;
   logic [31:0] event_price;
@@ -123,8 +123,11 @@ module sts_ingress #(
   // Offsets and event keys
   // ---------------------------------------------------------------------------
 
-  assign command_offset      = command_price - base_price;
-  assign command_out_of_band = (command_offset[31:20] != 12'd0);
+  // The band is the prices from the base to base + 2^20 - 1 as numbers, so
+  // both differences carry a 33rd bit: an insert below the base is out of
+  // band, and the band does not wrap past 2^32.
+  assign command_difference  = {1'b0, command_price} - {1'b0, base_price};
+  assign command_out_of_band = (command_difference[32:20] != 13'd0);
 
   // An event below the band cannot reach the rise side and reaches every fall
   // order; one above the band is the mirror case. Fall keys are complemented.
@@ -175,7 +178,7 @@ module sts_ingress #(
       .enqueue_valid       (side_enqueue[side]),
       .enqueue_cancel      (command_cancel),
       .enqueue_handle      (command_handle),
-      .enqueue_offset      (command_offset[19:0]),
+      .enqueue_offset      (command_difference[19:0]),
       .enqueue_out_of_band (command_out_of_band),
       .base_price          (base_price),
       .event_present       (event_valid),

@@ -281,8 +281,9 @@ module sts_lane_tb;
       return;
     end
 
+    // The band runs from the base to base + BAND - 1 as numbers
     offset = price - ref_base;
-    if (offset >= 32'(BAND)) begin
+    if (price < ref_base || offset >= 32'(BAND)) begin
       push_expected(side, release_word(REFUSED_BAND, side, handle, 4'd0, offset[19:0], 24'd0), 1'b0, 0);
       return;
     end

@@ -366,6 +366,7 @@ module sts_top_tb;
     int unsigned hndl;
     int unsigned price;
     int unsigned offset;
+    bit          out_of_band;
     int          lane;
     int          index;
     release_t    refusal;
@@ -391,9 +392,11 @@ module sts_top_tb;
     end
 
     // insert, refused out of band or on a full side
+    // The band runs from the base to base + BAND - 1 as numbers
     offset = price - base_price[lane];
-    if (offset >= BAND || resting[index].size() >= SIDE_SIZE) begin
-      refusal.status = offset >= BAND ? 3 : 2;
+    out_of_band = price < base_price[lane] || offset >= BAND;
+    if (out_of_band || resting[index].size() >= SIDE_SIZE) begin
+      refusal.status = out_of_band ? 3 : 2;
       refusal.hndl   = hndl;
       refusal.gen    = 0;
       refusal.offset = offset & (BAND - 1);

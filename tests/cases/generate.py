@@ -638,12 +638,66 @@ def case_reset():
     return case
 
 # ----------------------------------------------------------------------------
+# Band at the top of the price range: no wrap past 2^32
+# ----------------------------------------------------------------------------
+
+
+def case_band_wrap():
+    case = Case("band_wrap")
+    base = 0xFFFFFF00
+    case.start(base)
+
+    # Inserts below a base near 2^32 are refused with status 3 and the low
+    # 20 bits of the difference, and no event releases anything
+    case.label(1)
+    case.insert(RISE, 21, 0x10)
+    case.insert(FALL, 22, 0x10)
+    case.sync()
+    for price in (0x10, 0x20, 0x1000, 0x000FFEFF, 0x7FFFFFFF, 0xFFFFFF80, PRICE_MASK):
+        case.event(price)
+        case.sync()
+    case.read(4)
+    case.read(5)
+
+    # A fall order inside the band rests until the price falls to it
+    case.label(2)
+    case.insert(FALL, 22, 0x10)
+    case.insert(FALL, 23, base + 0x40)
+    case.sync()
+    case.event(0xFFFFFF80)
+    case.sync()
+    case.event(base + 0x40)
+    case.sync()
+
+    # The band's edges near 2^32: base - 1, 0 and base + 2^20 - 1 (above
+    # 2^32) are refused, base and 2^32 - 1 are stored and released
+    case.label(3)
+    case.insert(RISE, 30, base - 1)
+    case.insert(RISE, 31, 0)
+    case.insert(FALL, 32, base + BAND - 1)
+    case.insert(RISE, 33, base)
+    case.insert(RISE, 34, PRICE_MASK)
+    case.insert(FALL, 35, PRICE_MASK)
+    case.insert(FALL, 36, base)
+    case.sync()
+    case.event(base - 1)
+    case.event(0x10)
+    case.sync()
+    case.event(base)
+    case.sync()
+    case.event(PRICE_MASK)
+    case.sync()
+
+    case.finish()
+    return case
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 
 CASES = (case_r1_scrub, case_r2_r3, case_r4_r5, case_r7_sequence,
-         case_watermark_band, case_scrub_race, case_reset)
+         case_watermark_band, case_scrub_race, case_reset, case_band_wrap)
 
 
 def main():
