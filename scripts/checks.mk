@@ -221,11 +221,15 @@ lane-rc-correlation: $(CORR_LANE_DB)
 top-rc-correlation: $(CORR_TOP_DB)
 	@$(call rc_correlation,sts_top,$(CORR_TOP_DB))
 
+# A miss listed in signoff/pending as lane-stage-margins:STAGE or
+# top-stage-margins:STAGE leaves the check OPEN, which exits 0.
 lane-stage-margins: $(LANE_DIR)/final.odb flow/margins.tcl
-	python3 scripts/stage_margins.py $(LANE_DIR) --report $(CORR_DIR)/sts_lane_margins.rpt
+	python3 scripts/stage_margins.py $(LANE_DIR) --report $(CORR_DIR)/sts_lane_margins.rpt \
+	  --pending signoff/pending --key lane-stage-margins
 
 top-stage-margins: $(TOP_DIR)/final.odb flow/margins.tcl
-	python3 scripts/stage_margins.py $(TOP_DIR) --report $(CORR_DIR)/sts_top_margins.rpt
+	python3 scripts/stage_margins.py $(TOP_DIR) --report $(CORR_DIR)/sts_top_margins.rpt \
+	  --pending signoff/pending --key top-stage-margins
 
 # Each check must fail on its bad input with the expected message. The routed
 # lane is only read, so it is no prerequisite here.
@@ -243,7 +247,7 @@ correlation-check-faults: tests/cases/rc_fault.tcl tests/cases/margins_fault.tcl
 	grep -q "^RC CORRELATION FAIL: missing input '.*missing.odb'" $(CORR_FAULT_DIR)/rc_missing.log
 	python3 scripts/stage_margins.py tests/cases/stage_margins_fault \
 	  > $(CORR_FAULT_DIR)/margins_gap.log 2>&1; test $$? -ne 0
-	grep -q "^STAGE MARGINS FAIL .*groute lies 34.0 ps from the final WNS, outside its 15 ps" $(CORR_FAULT_DIR)/margins_gap.log
+	grep -q "^STAGE MARGINS FAIL .*groute lies 34.0 ps from the routed WNS, outside its 15 ps" $(CORR_FAULT_DIR)/margins_gap.log
 	grep -q "^STAGE MARGINS FAIL .*cts_summary.txt:3: unparsed line" $(CORR_FAULT_DIR)/margins_gap.log
 	python3 scripts/stage_margins.py tests/cases/stage_margins_fault --margins tests/cases/margins_fault.tcl \
 	  > $(CORR_FAULT_DIR)/margins_file.log 2>&1; test $$? -ne 0
@@ -252,7 +256,14 @@ correlation-check-faults: tests/cases/rc_fault.tcl tests/cases/margins_fault.tcl
 	grep -q "^STAGE MARGINS FAIL .*missing summary '.*missing/place_summary.txt'" $(CORR_FAULT_DIR)/margins_missing.log
 	rm -rf $(CORR_FAULT_DIR)/later_run
 	cp -r tests/cases/stage_margins_fault $(CORR_FAULT_DIR)/later_run
-	touch -d "10 minutes ago" $(CORR_FAULT_DIR)/later_run/final_summary.txt
+	touch -d "10 minutes ago" $(CORR_FAULT_DIR)/later_run/route_summary.txt
 	python3 scripts/stage_margins.py $(CORR_FAULT_DIR)/later_run > $(CORR_FAULT_DIR)/margins_later.log 2>&1; test $$? -ne 0
-	grep -q "^STAGE MARGINS FAIL .*place_summary.txt was written 10 min after final_summary.txt" $(CORR_FAULT_DIR)/margins_later.log
+	grep -q "^STAGE MARGINS FAIL .*place_summary.txt was written 10 min after route_summary.txt" $(CORR_FAULT_DIR)/margins_later.log
+	python3 scripts/stage_margins.py tests/cases/stage_margins_fault --pending tests/cases/stage_margins_pending \
+	  --key fault-stage-margins > $(CORR_FAULT_DIR)/margins_pending.log 2>&1; test $$? -ne 0
+	grep -q "^STAGE MARGINS FAIL .*fault-stage-margins:place is listed in .* within its 60 ps: remove the row" $(CORR_FAULT_DIR)/margins_pending.log
+	grep -q "^groute .* OPEN$$" $(CORR_FAULT_DIR)/margins_pending.log
+	python3 scripts/stage_margins.py tests/cases/stage_margins_fault --pending $(CORR_FAULT_DIR)/no_pending \
+	  > $(CORR_FAULT_DIR)/margins_no_pending.log 2>&1; test $$? -ne 0
+	grep -q "^STAGE MARGINS FAIL .*missing pending file" $(CORR_FAULT_DIR)/margins_no_pending.log
 	@echo "every correlation and margin check failed on its bad input"

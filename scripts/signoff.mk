@@ -30,13 +30,17 @@ signoff-top: signoff-lane lane-views top-final
 # The own checks read only the flow's files, never the sign-off's folder, so
 # under make -j2 they run while the top is signed off. Each check's result
 # is written to its own file, and a check without a result counts as failed.
+# A check that exits 0 with an OPEN verdict (a miss listed in signoff/pending)
+# is OPEN: like SIGNOFF OPEN, it does not fail the target, and it is printed.
 signoff-own: lane-final lane-views top-final
 	@mkdir -p $(SIGNOFF_DIR)
 	@for check in $(OWN_CHECKS); do \
 	  rm -f $(SIGNOFF_DIR)/$$check.result; \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
 	  code=$$?; \
-	  echo "$$check: $$([ $$code -eq 0 ] && echo PASS || echo FAIL) (exit $$code)" > $(SIGNOFF_DIR)/$$check.result; \
+	  verdict=$$([ $$code -eq 0 ] && echo PASS || echo FAIL); \
+	  if [ $$code -eq 0 ] && grep -q "^[A-Z ]* OPEN (" $(SIGNOFF_DIR)/$$check.log; then verdict=OPEN; fi; \
+	  echo "$$check: $$verdict (exit $$code)" > $(SIGNOFF_DIR)/$$check.result; \
 	done
 
 signoff: signoff-top signoff-own
@@ -53,6 +57,6 @@ signoff: signoff-top signoff-own
 	    line="$$check: FAIL (no result)"; \
 	  fi; \
 	  echo "$$line" | tee -a $(SIGNOFF_LOG); \
-	  case "$$line" in "$$check: PASS (exit 0)") ;; *) status=1 ;; esac; \
+	  case "$$line" in "$$check: PASS (exit 0)"|"$$check: OPEN (exit 0)") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# stage_margins.py : stage setup slack against the extracted final
+# stage_margins.py : stage setup slack against the routed extraction
 # ----------------------------------------------------------------------------
+# Each stage before detailed routing is compared with the route stage's WNS on
+# extracted parasitics, taken before any repair after routing, since those
+# repairs close the very gap that a margin bounds. A miss listed in the
+# pending file under KEY:STAGE leaves the check OPEN instead of FAIL; a listed
+# stage that lies within its margin fails, so that no row outlives its miss.
 
 import argparse
 import os
@@ -11,11 +16,11 @@ from pathlib import Path
 
 ROOT    = Path(__file__).resolve().parent.parent
 STAGES  = ["place", "cts", "groute"]
-FINAL   = "final"
+ROUTED  = "route"
 FIGURE  = "setup_wns_ps_slow"
 NUMBER  = r"[-+]?\d+(?:\.\d+)?"
 
-# A stage summary written this many seconds after the final one comes from a
+# A stage summary written this many seconds after the routed one comes from a
 # later run. The allowance keeps files checked out together from tripping it.
 LATER_RUN_S = 60
 
@@ -65,51 +70,87 @@ def read_wns(path, problems):
     return figures[FIGURE]
 
 
+def read_pending(path, key, problems):
+    listed = {}
+    if path is None:
+        return listed
+    if not path.is_file():
+        problems.append(f"missing pending file '{shown(path)}'")
+        return listed
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, _, reason = line.partition(" ")
+        parts = name.split(":")
+        if len(parts) == 2 and parts[0] == key:
+            if parts[1] not in STAGES:
+                problems.append(f"{shown(path)} lists {name}, which names no stage of {', '.join(STAGES)}")
+                continue
+            listed[parts[1]] = reason.strip()
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Check each stage's SS setup WNS against the extracted WNS of the final stage.")
+        description="Check each stage's SS setup WNS against the routed, extracted WNS before repair.")
     parser.add_argument("result_dir", type=Path, help="result folder of a level, such as build/sts_lane")
     parser.add_argument("--margins", type=Path, default=ROOT / "flow" / "margins.tcl")
     parser.add_argument("--report", type=Path, help="file that also receives the table")
+    parser.add_argument("--pending", type=Path, help="pending file whose rows KEY:STAGE list known misses")
+    parser.add_argument("--key", default="stage-margins", help="row name in the pending file")
     args = parser.parse_args()
 
     level    = Path(os.path.abspath(args.result_dir)).name
     problems = []
     margins  = read_margins(args.margins, problems)
+    listed   = read_pending(args.pending, args.key, problems)
+    open_    = []
 
-    summary = {stage: args.result_dir / f"{stage}_summary.txt" for stage in STAGES + [FINAL]}
+    summary = {stage: args.result_dir / f"{stage}_summary.txt" for stage in STAGES + [ROUTED]}
     wns     = {stage: read_wns(path, problems) for stage, path in summary.items()}
 
     # Stages of another run
-    if summary[FINAL].is_file():
-        final_time = summary[FINAL].stat().st_mtime
+    if summary[ROUTED].is_file():
+        routed_time = summary[ROUTED].stat().st_mtime
         for stage in STAGES:
             if summary[stage].is_file():
-                later = summary[stage].stat().st_mtime - final_time
+                later = summary[stage].stat().st_mtime - routed_time
                 if later > LATER_RUN_S:
                     problems.append(f"{summary[stage].name} was written {later / 60:.0f} min after "
-                                    f"{summary[FINAL].name}, so it is not from the final run")
+                                    f"{summary[ROUTED].name}, so it is not from the routed run")
 
     # Gap to the extracted WNS
-    lines = [f"stage margins of {level}, SS setup WNS in ps, against {shown(summary[FINAL])}",
+    lines = [f"stage margins of {level}, SS setup WNS in ps, against the routed extraction "
+             f"before repair ({shown(summary[ROUTED])})",
              f"margins {shown(args.margins)}",
              "",
-             f"{'stage':<8} {'wns':>8} {'final':>8} {'gap':>8} {'margin':>8}  verdict"]
+             f"{'stage':<8} {'wns':>8} {'routed':>8} {'gap':>8} {'margin':>8}  verdict"]
     for stage in STAGES:
         margin = margins.get(stage)
-        if wns[stage] is None or wns[FINAL] is None or margin is None:
+        if wns[stage] is None or wns[ROUTED] is None or margin is None:
             lines.append(f"{stage:<8} {'-':>8} {'-':>8} {'-':>8} {'-':>8}  not judged")
             continue
-        gap = abs(wns[stage] - wns[FINAL])
+        gap = abs(wns[stage] - wns[ROUTED])
         verdict = "ok"
-        if gap > margin:
+        miss = f"{stage} lies {gap:.1f} ps from the routed WNS, outside its {margin:g} ps"
+        if gap > margin and stage in listed:
+            verdict = "OPEN"
+            open_.append(f"{miss} (listed as {args.key}:{stage})")
+        elif gap > margin:
             verdict = "FAIL"
-            problems.append(f"{stage} lies {gap:.1f} ps from the final WNS, outside its {margin:g} ps")
-        lines.append(f"{stage:<8} {wns[stage]:>+8.1f} {wns[FINAL]:>+8.1f} {gap:>8.1f} {margin:>8.1f}  {verdict}")
+            problems.append(miss)
+        elif stage in listed:
+            verdict = "FAIL"
+            problems.append(f"{args.key}:{stage} is listed in {shown(args.pending)} but {stage} lies "
+                            f"{gap:.1f} ps from the routed WNS, within its {margin:g} ps: remove the row")
+        lines.append(f"{stage:<8} {wns[stage]:>+8.1f} {wns[ROUTED]:>+8.1f} {gap:>8.1f} {margin:>8.1f}  {verdict}")
 
     lines.append("")
     if problems:
-        lines.append(f"STAGE MARGINS FAIL ({level}): " + "; ".join(problems))
+        lines.append(f"STAGE MARGINS FAIL ({level}): " + "; ".join(problems + open_))
+    elif open_:
+        lines.append(f"STAGE MARGINS OPEN ({level}): " + "; ".join(open_))
     else:
         lines.append(f"STAGE MARGINS PASS ({level}): {', '.join(STAGES)} within their margins")
 
