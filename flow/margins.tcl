@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # A margin bounds, in ps, how far a stage's SS setup WNS may lie from the WNS
-# of the same run with extracted parasitics. The margins hold for both
-# levels, which share the 1111 ps core_clk period.
+# of the same run after detailed routing with extracted parasitics, before
+# the threshold swaps and the closure round repair the difference
+# (route_summary.txt). The margins hold for both levels, which share the
+# 1111 ps core_clk period.
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -221,8 +221,8 @@ lane-rc-correlation: $(CORR_LANE_DB)
 top-rc-correlation: $(CORR_TOP_DB)
 	@$(call rc_correlation,sts_top,$(CORR_TOP_DB))
 
-# A miss listed in signoff/pending as lane-stage-margins:STAGE or
-# top-stage-margins:STAGE leaves the check OPEN, which exits 0.
+# A miss listed in signoff/pending under the check's name leaves the check
+# OPEN, which exits 0.
 lane-stage-margins: $(LANE_DIR)/final.odb flow/margins.tcl
 	python3 scripts/stage_margins.py $(LANE_DIR) --report $(CORR_DIR)/sts_lane_margins.rpt \
 	  --pending signoff/pending --key lane-stage-margins
@@ -261,7 +261,7 @@ correlation-check-faults: tests/cases/rc_fault.tcl tests/cases/margins_fault.tcl
 	grep -q "^STAGE MARGINS FAIL .*place_summary.txt was written 10 min after route_summary.txt" $(CORR_FAULT_DIR)/margins_later.log
 	python3 scripts/stage_margins.py tests/cases/stage_margins_fault --pending tests/cases/stage_margins_pending \
 	  --key fault-stage-margins > $(CORR_FAULT_DIR)/margins_pending.log 2>&1; test $$? -ne 0
-	grep -q "^STAGE MARGINS FAIL .*fault-stage-margins:place is listed in .* within its 60 ps: remove the row" $(CORR_FAULT_DIR)/margins_pending.log
+	grep -q "^STAGE MARGINS FAIL .*place is listed under fault-stage-margins in .* within its 60 ps: remove it from the row" $(CORR_FAULT_DIR)/margins_pending.log
 	grep -q "^groute .* OPEN$$" $(CORR_FAULT_DIR)/margins_pending.log
 	python3 scripts/stage_margins.py tests/cases/stage_margins_fault --pending $(CORR_FAULT_DIR)/no_pending \
 	  > $(CORR_FAULT_DIR)/margins_no_pending.log 2>&1; test $$? -ne 0

@@ -129,7 +129,8 @@ def read_margins_report(path, level):
     lines = read_lines(path)
     report = {"rows": {}, "path": path}
 
-    match = re.fullmatch(r"stage margins of (\w+), SS setup WNS in ps, against (\S+)", lines[0])
+    match = re.fullmatch(r"stage margins of (\w+), SS setup WNS in ps, against the routed extraction "
+                         r"before repair \((\S+)\)", lines[0])
     if not match:
         raise ReportError(f"{shown(path)}:1: unparsed title '{lines[0]}'")
     if match[1] != level:
@@ -137,7 +138,7 @@ def read_margins_report(path, level):
     report["final"] = match[2]
 
     value = rf"({NUMBER}|-)"
-    row = re.compile(rf"(\w+)\s+{value}\s+{value}\s+{value}\s+{value}\s+(ok|FAIL|not judged)")
+    row = re.compile(rf"(\w+)\s+{value}\s+{value}\s+{value}\s+{value}\s+(ok|OPEN|FAIL|not judged)")
     stages = [stage for stage, _ in STAGES]
     for line_number, line in enumerate(lines[1:], 2):
         words = line.split()
@@ -149,7 +150,7 @@ def read_margins_report(path, level):
             report["rows"][stage] = {"wns": number(wns), "final": number(final), "gap": number(gap),
                                      "margin": number(margin), "verdict": verdict}
         elif line.startswith("STAGE MARGINS"):
-            found = re.fullmatch(rf"STAGE MARGINS (PASS|FAIL) \({level}\): (.+)", line)
+            found = re.fullmatch(rf"STAGE MARGINS (PASS|OPEN|FAIL) \({level}\): (.+)", line)
             if not found:
                 raise ReportError(f"{shown(path)}:{line_number}: unparsed verdict '{line}'")
             report["verdict"], report["verdict_text"] = found[1], found[2]
@@ -308,20 +309,23 @@ def margins_section(index, title, report, margins):
     heading = f"{index}.2 Stage margins"
     lines += [heading, "-" * len(heading), ""]
     lines += [paragraph(f"Each stage before routing times its paths with estimated parasitics, and its setup WNS "
-              f"at SS may lie only a recorded margin away from the WNS of the same run with extracted "
-              f"parasitics (``{report['final']}``). The table gives both in ps, with the margin of "
-              f"``flow/margins.tcl``.")]
+              f"at SS may lie only a recorded margin away from the WNS of the same run after detailed "
+              f"routing with extracted parasitics, before any repair (``{report['final']}``). The table "
+              f"gives both in ps, with the margin of ``flow/margins.tcl``.")]
     rows = []
     for stage, name in STAGES:
         row = report["rows"][stage]
         margin = row["margin"] if row["margin"] is not None else margins[stage]
-        within = {"ok": "yes", "FAIL": "no", "not judged": "not judged"}[row["verdict"]]
+        within = {"ok": "yes", "OPEN": "no, listed in signoff/pending", "FAIL": "no",
+                  "not judged": "not judged"}[row["verdict"]]
         rows.append([name, signed(row["wns"]), signed(row["final"]), plain(row["gap"], 1),
                      f"{margin:g}", within])
-    lines += table(["stage", "stage WNS", "extracted WNS", "gap", "margin", "within margin"], rows)
+    lines += table(["stage", "stage WNS", "routed WNS", "gap", "margin", "within margin"], rows)
     lines.append("")
     if report["verdict"] == "PASS":
         lines += [paragraph("Every stage lies within its margin.")]
+    elif report["verdict"] == "OPEN":
+        lines += [paragraph(f"The check is open, each miss listed in signoff/pending: {report['verdict_text']}.")]
     else:
         lines += [paragraph(f"The check fails: {report['verdict_text']}.")]
     return lines

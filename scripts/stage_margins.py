@@ -4,9 +4,10 @@
 # ----------------------------------------------------------------------------
 # Each stage before detailed routing is compared with the route stage's WNS on
 # extracted parasitics, taken before any repair after routing, since those
-# repairs close the very gap that a margin bounds. A miss listed in the
-# pending file under KEY:STAGE leaves the check OPEN instead of FAIL; a listed
-# stage that lies within its margin fails, so that no row outlives its miss.
+# repairs close the very gap that a margin bounds. A pending row whose key is
+# the check's name and whose reason begins with the missed stages ("groute"
+# or "place, groute") leaves the check OPEN instead of FAIL. A listed stage
+# that lies within its margin fails, so that no row outlives its miss.
 
 import argparse
 import os
@@ -82,12 +83,15 @@ def read_pending(path, key, problems):
         if not line or line.startswith("#"):
             continue
         name, _, reason = line.partition(" ")
-        parts = name.split(":")
-        if len(parts) == 2 and parts[0] == key:
-            if parts[1] not in STAGES:
-                problems.append(f"{shown(path)} lists {name}, which names no stage of {', '.join(STAGES)}")
-                continue
-            listed[parts[1]] = reason.strip()
+        if name != key:
+            continue
+        reason = reason.strip()
+        match = re.match(rf"((?:{'|'.join(STAGES)})(?:\s*,\s*(?:{'|'.join(STAGES)}))*)\b", reason)
+        if not match:
+            problems.append(f"the row {key} in {shown(path)} does not begin with the stages that miss")
+            continue
+        for stage in re.split(r"\s*,\s*", match[1]):
+            listed[stage] = reason
     return listed
 
 
@@ -97,7 +101,7 @@ def main():
     parser.add_argument("result_dir", type=Path, help="result folder of a level, such as build/sts_lane")
     parser.add_argument("--margins", type=Path, default=ROOT / "flow" / "margins.tcl")
     parser.add_argument("--report", type=Path, help="file that also receives the table")
-    parser.add_argument("--pending", type=Path, help="pending file whose rows KEY:STAGE list known misses")
+    parser.add_argument("--pending", type=Path, help="pending file whose KEY row lists known misses")
     parser.add_argument("--key", default="stage-margins", help="row name in the pending file")
     args = parser.parse_args()
 
@@ -136,14 +140,14 @@ def main():
         miss = f"{stage} lies {gap:.1f} ps from the routed WNS, outside its {margin:g} ps"
         if gap > margin and stage in listed:
             verdict = "OPEN"
-            open_.append(f"{miss} (listed as {args.key}:{stage})")
+            open_.append(f"{miss} (listed under {args.key})")
         elif gap > margin:
             verdict = "FAIL"
             problems.append(miss)
         elif stage in listed:
             verdict = "FAIL"
-            problems.append(f"{args.key}:{stage} is listed in {shown(args.pending)} but {stage} lies "
-                            f"{gap:.1f} ps from the routed WNS, within its {margin:g} ps: remove the row")
+            problems.append(f"{stage} is listed under {args.key} in {shown(args.pending)} but lies "
+                            f"{gap:.1f} ps from the routed WNS, within its {margin:g} ps: remove it from the row")
         lines.append(f"{stage:<8} {wns[stage]:>+8.1f} {wns[ROUTED]:>+8.1f} {gap:>8.1f} {margin:>8.1f}  {verdict}")
 
     lines.append("")
