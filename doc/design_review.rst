@@ -8,7 +8,8 @@ Design review record
 
 The plan was reviewed before design work against concrete cases, and each
 fault that could be shown was fixed in the plan. A second set of cases was
-raised against the plan later. The table below gives each case, its severity,
+raised against the plan later, and case S7 against the laid-out design, where
+the RTL was changed. The table below gives each case, its severity,
 the fix and the test or run that covers it. Test names are the runs of the
 lane testbench (``sts_lane_tb``) and the top testbench (``sts_top_tb``), given
 as ``+test=NAME``.
@@ -139,3 +140,14 @@ The findings are listed below in the order in which they were raised.
      - Core and ring resets are at least 100 ns (ten ring cycles), the stream
        reset at least 10 ns.
      - top ``reset_core``, ``reset_ring``, ``sweep_ring``
+   * - S7
+     - An insert priced below the base price is stored when the band runs
+       past 2\ :sup:`32`: at base 0xFFFFFF00, inserts at 0x10 on both sides
+       are stored with offset 0x110. No event releases the rise order, and
+       an event at 0xFFFFFF80 releases the fall order.
+     - high
+     - The insert's band test takes the difference of price and base as
+       numbers, as the event path does. An insert below the base, or at
+       base plus 2\ :sup:`20` or more, is refused with status 3
+       (interface specification, section 4.1).
+     - lane ``band_wrap``

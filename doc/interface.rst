@@ -43,7 +43,10 @@ transfer          a cycle in which valid and ready are both high
 ---------------------
 
 All clocks are asynchronous to each other. Every port is sampled on the
-rising edge of its clock.
+rising edge of its clock. ``feed_clk`` may stop or never start, and
+``ring_clk`` may stop between ring accesses. ``core_clk`` and ``ring_clk``
+must both run while ``core_rst_n`` or ``ring_rst_n`` is low, and ``feed_clk``
+while ``feed_rst_n`` is low.
 
 ==========  ===========  ================================================
 clock       period       used by
@@ -108,6 +111,7 @@ on registers.
 -----------
 
 A command is taken on a transfer of ``cmd_valid`` and ``cmd_ready``.
+``cmd_valid`` may fall before a transfer, and the command is then not taken.
 
 ==========  =====  =========================================================
 bits        name   meaning
@@ -203,9 +207,11 @@ valid bit. A command or event whose contract equals a valid entry goes to that
 lane. The host binds each contract to at most one lane. If two valid entries
 hold one contract, the lower lane number is used.
 
-Each lane has a base price (register ``L1``). The offset of a trigger is its
-price minus the base price, taken modulo 2\ :sup:`32`. An insert whose offset
-is 2\ :sup:`20` or more is refused with a release of status 3.
+Each lane has a base price (register ``L1``). Its price band is the prices
+from the base price to base plus 2\ :sup:`20` - 1, taken as numbers, so the
+band does not wrap past 2\ :sup:`32` - 1. The offset of a trigger is its
+price minus the base price. An insert priced outside the band, below the base
+price included, is refused with a release of status 3.
 
 The lane turns an insert's trigger into an offset, and compares an event's
 price with its resting triggers, using the base price of the cycle in which
@@ -375,9 +381,12 @@ every two ``core_clk`` cycles, 450 million a second. A host that offers
 commands for one side without a gap gets one accepted every two cycles on
 average. The first triggered order leaves a lane's ``rel_valid`` at most 6
 cycles after its event is presented on the lane's ``evt_valid``, when the
-lane's release queue is empty and ``rel_ready`` is high. At the top, commands
-and events reach a lane exactly two cycles after they are taken, and the
-release merge adds three cycles when no other lane competes.
+lane's release queue is empty, ``rel_ready`` is high and no command waits on
+that side. The cycles are counted from the ``core_clk`` edge that takes the
+event to the first edge at which ``rel_valid`` is high: 4 or 5 at the lane,
+and 9 or 10 at the top. At the top, commands and events reach a lane exactly
+two cycles after they are taken, and the release merge adds three cycles when
+no other lane competes.
 
 4.8 Release merge
 -----------------
@@ -438,7 +447,7 @@ word   bits      reply
 0      4         overrun: a request was discarded since the last reply
 0      3:0       0
 1      15:0      read data 31:16 (write data for a write, 0 on error)
-2      15:0      read data 15:0
+2      15:0      read data 15:0 (write data for a write, 0 on error)
 =====  ========  =============================================================
 
 The reply follows the request's last word after a latency that depends on
@@ -530,13 +539,22 @@ register           outcome
                    until the lane is enabled again.
 ``L1``             the new base price is used for every command and event
                    that reaches the lane after the switch (section 4.1)
-``L2``, ``L3``     the written value is the sequence of the first insert
-                   stored on that side after the switch, and later inserts
-                   count on from it. An insert stored in the cycle of the
-                   write takes the old value. Resting copies keep their
-                   sequences.
+``L2``, ``L3``     these switch in the order in which the lane stores
+                   inserts, not the order in which the top takes commands.
+                   The written value is the sequence of the first insert
+                   stored on that side after the switch, an insert taken
+                   before the request but still queued in the lane
+                   included, and later inserts count on from it. An insert
+                   stored in the cycle of the write takes the old value. A
+                   read gives the sequence of the next insert to be stored,
+                   behind the inserts still queued. Resting copies keep
+                   their sequences.
 ``L10``            an overflow in the cycle of a clear wins, so the bit stays
-                   set
+                   set. At the lane's ports the overflow's own cycle is one
+                   later than the command's: a command that overflows when
+                   presented in the cycle before the clear's third word, or
+                   later, leaves the bit set, and one presented two or more
+                   cycles before is cleared.
 read-only          a read returns the value of one cycle inside the window,
                    with both halves taken in that cycle, so a counter never
                    tears
@@ -560,10 +578,12 @@ feed_rst_n    10 ns       both stream slices (any beat in them is lost)
 
 During and after a reset of a domain, no port of that domain accepts a
 transfer until the logic behind it is out of reset: ``cmd_ready`` stays low
-until every lane has cleared its memories (about 260 core cycles after
-``core_rst_n`` rises, shown by ``T8``), ``rel_valid`` is low, events are
-ignored, ``feed_in_tready`` and ``feed_out_tvalid`` are low, and
-``ring_out_valid`` is low. A core reset empties every heap, clears the
+until every lane has cleared its memories (it is first high at the 262nd
+``core_clk`` edge at which ``core_rst_n`` is high, shown by ``T8``),
+``rel_valid`` is low, events are ignored, ``feed_in_tready`` and
+``feed_out_tvalid`` are low, and ``ring_out_valid`` is low. Events are
+ignored at the first two ``core_clk`` edges at which ``core_rst_n`` is high
+and taken from the third. A core reset empties every heap, clears the
 generations to 0, the sequence counters to 0, every lane register, the
 binding table and ``T8`` to ``T10``. Commands, events and releases inside the
 block when the reset is applied are lost, and every resting order is gone
@@ -573,7 +593,10 @@ read and written, and ``L11`` and ``T8`` show when each lane is ready.
 A reset of one domain alone leaves the others running. Because both halves of
 the ring handshake are held in reset while either reset is asserted, a ring
 access caught by a core reset, or arriving while the core domain is in reset,
-gets a reply with the error bit set and is not applied. A ring reset alone
+gets a reply with the error bit set and is not applied. ``core_rst_n``
+reaches the ring port through two ``ring_clk`` flops, so a ring access that
+ends or is answered within three ``ring_clk`` edges of an edge of
+``core_rst_n`` may get either reply. A ring reset alone
 leaves the lanes and the binding table as they are. The ring port stays in
 reset for the first two ``ring_clk`` edges at which ``ring_rst_n`` is high,
 ignores words presented at those edges, and takes a request whose first word
@@ -591,7 +614,8 @@ The lane's releases follow the rules of section 3.3.
 port             dir  width  function
 ===============  ===  =====  ===================================================
 core_clk         in   1      clock
-core_rst_n       in   1      synchronous reset, active low
+core_rst_n       in   1      synchronous reset, active low, low for at least
+                             one ``core_clk`` cycle
 cmd_valid        in   1      command present
 cmd_ready        out  1      credit, registered (section 7.1)
 cmd_data         in   46     45:44 op (1 insert, 2 cancel), 43 side, 42:32
@@ -617,7 +641,8 @@ The lane takes every command presented with ``cmd_valid`` high, so that the
 top can give commands and events one fixed latency. Each side has an
 eight-entry command queue. ``cmd_ready`` is high while each queue has at least
 four free entries, and stays low after reset until the lane has cleared its
-memories. A sender may present a command in cycle c only if
+memories: it is first high at the 257th ``core_clk`` edge at which
+``core_rst_n`` is high. A sender may present a command in cycle c only if
 ``cmd_ready`` was high in cycle c - 3. A command that finds its queue full
 is lost and sets bit 0 of ``L10``. Commands with op 0 or 3 are ignored and
 take no queue entry. Commands and events presented while the lane clears its
@@ -640,6 +665,7 @@ word   bits      chain frame
 0      14        done, set by the lane that served the frame
 0      13:10     hop count. A lane serves a frame whose count is 0 and not
                  done, and decrements the count of every other frame not done.
+                 The serving lane sets done and leaves the count at 0.
 0      9:5       register address
 0      4:0       0
 1      15:0      data 31:16 (read data after a read)
@@ -650,7 +676,9 @@ Frames are sent with at least one idle cycle between them. A lane in reset
 passes nothing on.
 
 A lane serves a write frame by writing the register when the third word
-arrives, and the frame goes on with its data unchanged. It serves a read frame
+arrives, and the frame goes on with its data unchanged. A command or event
+presented at the lane's ports in the cycle of the third word is gated by the
+old ``L0`` and uses the new ``L1``. It serves a read frame
 by putting the register in place of the two data words, both halves taken in
 the cycle of the second word. A frame cut short writes nothing, and a frame
 marked done passes unchanged. The ring controller sends a frame only for an
