@@ -1251,6 +1251,8 @@ module sts_top_tb;
     int     side;
     int     accepted;
     int     cycles;
+    int     late_accepted;
+    int     late_cycles;
     int     window_cycles;
     int     target;
     int     elane;
@@ -1273,8 +1275,10 @@ module sts_top_tb;
     end
 
     // one side of one lane offered every cycle, events elsewhere
-    accepted = 0;
-    cycles   = 0;
+    accepted      = 0;
+    cycles        = 0;
+    late_accepted = 0;
+    late_cycles   = 0;
     core_align();
     for (window = 0; window < 16; window++) begin
       lane = window / 2;
@@ -1282,6 +1286,13 @@ module sts_top_tb;
       for (int i = 0; i < window_cycles; i++) begin
         if (cmd_valid && cmd_taken)
           accepted++;
+        // The sustained rate leaves out each window's first quarter, in
+        // which the newly offered side's empty queue takes a command a cycle
+        if (i >= window_cycles / 4) begin
+          late_cycles++;
+          if (cmd_valid && cmd_taken)
+            late_accepted++;
+        end
         if (!cmd_valid || cmd_taken) begin
           hndl = $urandom % 2048;
           if (($urandom % 8) == 0 && cancel_allowed(2 * lane + side, hndl))
@@ -1314,6 +1325,9 @@ module sts_top_tb;
     mops = accepted / (cycles * core_ns) * 1000.0;
     note($sformatf("%0d commands accepted for the offered side in %0d cycles", accepted, cycles));
     $display("FIGURE side_mops %0.1f", mops);
+    note($sformatf("sustained side_mops %0.1f: %0d commands accepted in the last %0d of each window's %0d cycles, %0d cycles in all",
+                   late_accepted / (late_cycles * core_ns) * 1000.0, late_accepted,
+                   window_cycles - window_cycles / 4, window_cycles, late_cycles));
 
     drain();
     stream_drain();
