@@ -102,7 +102,10 @@ section 2. An input must reach its pin within the budget after that edge,
 and an output leaves the block early enough that the chip's path from the
 pin to its capturing register, with that register's setup, may take the
 whole budget. The constraints name one register of each clock whose clock
-pin lies nearest the mean (``-reference_pin``). The budgets assume that
+pin lies nearest the mean (``-reference_pin``). The sign-off times one corner
+a session and takes that register at each corner. The handed-over SDC names
+the register that it takes at SS, and ``make handoff`` fails if a written SDC
+names any other. The budgets assume that
 ``BUFx2_ASAP7_75t_R`` drives every input, the clock pins included, and that
 10 fF loads every output. They are given below in ps, and the minimum delay
 of every port is 0.
@@ -193,7 +196,8 @@ feed_rst_n    10 ns     both stream slices
 ============  ========  ==========================================
 
 After ``core_rst_n`` rises, ``cmd_ready`` stays low until every lane has
-cleared its memories, about 260 ``core_clk`` cycles. The four-state reset
+cleared its memories, for the number of ``core_clk`` edges that the interface
+specification gives in section 6. The four-state reset
 simulation passes at both levels, in RTL and in the synthesized netlists
 (``make lane-reset-xcheck`` and ``make top-reset-xcheck`` on run 29).
 

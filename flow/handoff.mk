@@ -24,6 +24,10 @@ HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 HANDOFF_SCRIPT   = flow/handoff_views.tcl
 
+# The handed-over SDC names, for each clock, the register that the sign-off
+# takes at this corner as the reference of the port budgets.
+HANDOFF_REFERENCE_CORNER ?= SS
+
 # Views of a level: $(1) design name. The lane adds a netlist without fill
 # and physical cells.
 handoff_views = $(1).gds $(1).lef $(1).v \
@@ -34,12 +38,19 @@ HANDOFF_TOP_VIEWS_LIST  = $(call handoff_views,sts_top)
 HANDOFF_FILES = $(addprefix $(HANDOFF_LANE_DIR)/,$(HANDOFF_LANE_VIEWS_LIST)) \
                 $(addprefix $(HANDOFF_TOP_DIR)/,$(HANDOFF_TOP_VIEWS_LIST))
 
+# Reports beside the views: the mean clock arrival at each corner, and the
+# check that each SDC names the sign-off's reference registers.
+HANDOFF_REPORT_DIR = $(HANDOFF_DIR)/reports
+HANDOFF_REPORTS = $(foreach level,sts_lane sts_top,$(foreach mode,$(HANDOFF_MODES), \
+                    $(HANDOFF_REPORT_DIR)/$(level)_$(mode)_arrivals.txt $(HANDOFF_REPORT_DIR)/$(level)_$(mode)_reference.txt))
+
 # $(1) log name. The log's tail is shown on a failure.
 handoff_run = > $(HANDOFF_LOG_DIR)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOG_DIR)/$(1).log; exit 1; }
 
-.PHONY: handoff handoff-check handoff-check-faults
+.PHONY: handoff handoff-check handoff-check-faults handoff-reference-faults
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
+	@cat $(filter %_reference.txt,$(HANDOFF_REPORTS))
 	@$(call handoff_check,$(HANDOFF_DIR))
 
 handoff-check:
@@ -88,10 +99,25 @@ $(HANDOFF_LANE_DIR)/sts_lane_logic.v: $(HANDOFF_LANE_DIR)/inputs.hash
 	TECH_DIR=$(TECH_DIR) VIEW=netlist DATABASE=$(HANDOFF_LANE_DB) OUTPUT=$@ \
 	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_lane_logic)
 
+# $(1) view, $(2) mode: the lane's timing session of one mode
+handoff_lane_session = TECH_DIR=$(TECH_DIR) VIEW=$(1) MODE=$(2) REFERENCE_CORNER=$(HANDOFF_REFERENCE_CORNER) \
+  DATABASE=$(HANDOFF_LANE_DB) SPEF_FILE=$(HANDOFF_LANE_SPEF) SDC_FILE=constraints/sts_lane_$(2).sdc
+
 $(HANDOFF_LANE_DIR)/sts_lane_%.sdc: $(HANDOFF_LANE_DIR)/inputs.hash
-	TECH_DIR=$(TECH_DIR) VIEW=constraints MODE=$* DATABASE=$(HANDOFF_LANE_DB) \
-	  SPEF_FILE=$(HANDOFF_LANE_SPEF) SDC_FILE=constraints/sts_lane_$*.sdc OUTPUT=$@ \
+	$(call handoff_lane_session,constraints,$*) OUTPUT=$@ \
 	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_lane_$*_sdc)
+
+$(HANDOFF_REPORT_DIR)/sts_lane_%_arrivals.txt: $(HANDOFF_LANE_DIR)/inputs.hash
+	@mkdir -p $(HANDOFF_REPORT_DIR)
+	$(call handoff_lane_session,arrivals,$*) OUTPUT=$@ \
+	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_lane_$*_arrivals)
+
+# The report is kept only on a pass, so a failed check runs again
+$(HANDOFF_REPORT_DIR)/sts_lane_%_reference.txt: $(HANDOFF_LANE_DIR)/sts_lane_%.sdc
+	@mkdir -p $(HANDOFF_REPORT_DIR)
+	$(call handoff_lane_session,reference,$*) CHECKED_SDC=$< OUTPUT=$@ \
+	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_lane_$*_reference)
+	grep "^HANDOFF REFERENCE PASS" $(HANDOFF_LOG_DIR)/sts_lane_$*_reference.log > $@.tmp && mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # Top
@@ -117,10 +143,26 @@ $(HANDOFF_TOP_DIR)/sts_top_%.lib: $(HANDOFF_TOP_DIR)/inputs.hash
 
 $(HANDOFF_TOP_DIR)/sts_top.lef: $(HANDOFF_TOP_DIR)/sts_top_SS.lib
 
+# $(1) view, $(2) mode: the top's timing session of one mode, each lane
+# timed by its view of the session's corner
+handoff_top_session = TECH_DIR=$(TECH_DIR) VIEW=$(1) MODE=$(2) REFERENCE_CORNER=$(HANDOFF_REFERENCE_CORNER) \
+  DATABASE=$(HANDOFF_TOP_DB) SPEF_FILE=$(HANDOFF_TOP_SPEF) SDC_FILE=constraints/sts_top_$(2).sdc \
+  BLOCK_VIEWS=$(HANDOFF_LANE_DIR)
+
 $(HANDOFF_TOP_DIR)/sts_top_%.sdc: $(HANDOFF_TOP_DIR)/inputs.hash
-	TECH_DIR=$(TECH_DIR) VIEW=constraints MODE=$* DATABASE=$(HANDOFF_TOP_DB) \
-	  SPEF_FILE=$(HANDOFF_TOP_SPEF) SDC_FILE=constraints/sts_top_$*.sdc BLOCK_VIEWS=$(HANDOFF_LANE_DIR) \
-	  OUTPUT=$@ $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_top_$*_sdc)
+	$(call handoff_top_session,constraints,$*) OUTPUT=$@ \
+	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_top_$*_sdc)
+
+$(HANDOFF_REPORT_DIR)/sts_top_%_arrivals.txt: $(HANDOFF_TOP_DIR)/inputs.hash
+	@mkdir -p $(HANDOFF_REPORT_DIR)
+	$(call handoff_top_session,arrivals,$*) OUTPUT=$@ \
+	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_top_$*_arrivals)
+
+$(HANDOFF_REPORT_DIR)/sts_top_%_reference.txt: $(HANDOFF_TOP_DIR)/sts_top_%.sdc
+	@mkdir -p $(HANDOFF_REPORT_DIR)
+	$(call handoff_top_session,reference,$*) CHECKED_SDC=$< OUTPUT=$@ \
+	  $(OPENROAD) $(HANDOFF_SCRIPT) $(call handoff_run,sts_top_$*_reference)
+	grep "^HANDOFF REFERENCE PASS" $(HANDOFF_LOG_DIR)/sts_top_$*_reference.log > $@.tmp && mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # View check
@@ -155,6 +197,24 @@ handoff-check-faults:
 	grep -q "^HANDOFF FAIL: .*/sts_lane/sts_lane_shift.sdc is empty" $(HANDOFF_FAULT_DIR)/check.log
 	! grep -q "^HANDOFF PASS" $(HANDOFF_FAULT_DIR)/check.log
 	@echo "the view check failed on its bad input"
+
+# The reference check must fail on the lane's function SDC with its
+# reference pin moved to another register of the lane, the first flop of
+# the final netlist.
+handoff-reference-faults: $(HANDOFF_LANE_DIR)/sts_lane_func.sdc
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	other=$$(grep -m1 -oE '^ *S?DF[A-Za-z0-9_]* +[^ ]+' $(HANDOFF_LANE_NETLIST) | awk '{print $$2}' | tr -d '\\'); \
+	  test -n "$$other" || { echo "no flop found in $(HANDOFF_LANE_NETLIST)"; exit 1; }; \
+	  sed -E "s#-reference_pin \[get_pins \{[^}]+\}\]#-reference_pin [get_pins {$$other/CLK}]#" $< \
+	    > $(HANDOFF_FAULT_DIR)/sts_lane_func_other.sdc
+	! cmp -s $< $(HANDOFF_FAULT_DIR)/sts_lane_func_other.sdc
+	$(call handoff_lane_session,reference,func) CHECKED_SDC=$(HANDOFF_FAULT_DIR)/sts_lane_func_other.sdc \
+	  OUTPUT=$(HANDOFF_FAULT_DIR)/reference.txt $(OPENROAD) $(HANDOFF_SCRIPT) \
+	  > $(HANDOFF_FAULT_DIR)/reference.log 2>&1; test $$? -ne 0
+	grep -q "^HANDOFF REFERENCE FAIL: .*/CLK for core_clk where the sign-off's rule takes .* at $(HANDOFF_REFERENCE_CORNER)" \
+	  $(HANDOFF_FAULT_DIR)/reference.log
+	! grep -q "^HANDOFF REFERENCE PASS" $(HANDOFF_FAULT_DIR)/reference.log
+	@echo "the reference check failed on its bad input"
 
 # ----------------------------------------------------------------------------
 # Correlation document

@@ -75,19 +75,22 @@ if {$view eq "netlist"} {
   exit
 }
 
-if {$view ne "constraints"} {
+if {$view ni {constraints arrivals reference}} {
   error "handoff: unknown view '$view'"
 }
 
 # ----------------------------------------------------------------------------
-# Constraints of one mode, three corners
+# Timing session of one mode
 # ----------------------------------------------------------------------------
 
-# The port budgets refer to the register nearest the mean clock arrival, so
-# the SDC is measured with every corner loaded and with extracted
-# parasitics. The written file names that register's clock pin and needs
-# nothing else.
-set corners {SS TT FF}
+# The port budgets refer to one register's clock pin (-reference_pin), the
+# register nearest the mean clock arrival. The sign-off times one corner a
+# session and takes that register at each corner, while a session with
+# several corners loaded takes the register nearest every corner's mean at
+# once, which can be another. So the constraints and the check of their
+# reference load the reference corner alone, as the sign-off does, and only
+# the arrival report loads all three.
+set corners [expr {$view eq "arrivals" ? {SS TT FF} : [list $::env(REFERENCE_CORNER)]}]
 define_corners {*}$corners
 foreach corner $corners {
   set libs [concat $tech(lib,$corner) $tech(lib,macros)]
@@ -110,17 +113,79 @@ read_sdc $::env(SDC_FILE)
 # Mean clock arrival by corner
 # ----------------------------------------------------------------------------
 
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set figures {}
-  foreach corner $corners {
-    lappend figures "$corner [format %.1f [mean_clock_arrival $name $corner]] ps"
+if {$view eq "arrivals"} {
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set figures {}
+    foreach corner $corners {
+      lappend figures "$corner [format %.1f [mean_clock_arrival $name $corner]] ps"
+    }
+    lappend lines "$design $::env(MODE) $name mean arrival [join $figures {, }]"
   }
-  puts "handoff: $design $::env(MODE) $name mean arrival [join $figures {, }]"
+  set channel [open $output w]
+  puts $channel "# mean clock arrival of $design in $::env(MODE) mode over its registers, written by flow/handoff_views.tcl"
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  exit
 }
-foreach reference [array names ::clock_arrival::chosen] {
-  puts "handoff: $design $::env(MODE) reference [join [split $reference ,] { at }]"
+
+# The register that this session takes for each clock, by the sign-off's own
+# rule (at_mean_arrival) at the reference corner
+set chosen {}
+foreach reference [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $reference ,] clock register
+  dict set chosen $clock [string map {\\ {}} $register]
+  puts "handoff: $design $::env(MODE) reference of $clock at $::env(REFERENCE_CORNER): $register"
 }
+if {![dict size $chosen]} {
+  error "handoff: the constraints took no reference register at $::env(REFERENCE_CORNER)"
+}
+
+# ----------------------------------------------------------------------------
+# Check of a written file's reference registers
+# ----------------------------------------------------------------------------
+
+# Every -reference_pin of the file must name the register that this session
+# takes for its clock, and every clock with a reference must appear.
+if {$view eq "reference"} {
+  set channel [open $::env(CHECKED_SDC) r]
+  set text [read $channel]
+  close $channel
+  set problems {}
+  set seen {}
+  set count 0
+  foreach {- clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*?\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    incr count
+    dict set seen $clock 1
+    # The file escapes bus brackets that the timer's names leave bare
+    set pin [string map {\\ {}} $pin]
+    if {![dict exists $chosen $clock]} {
+      lappend problems "a reference pin $pin for $clock, which took no reference register"
+    } elseif {$pin ne [dict get $chosen $clock]} {
+      lappend problems "$pin for $clock where the sign-off's rule takes [dict get $chosen $clock] at $::env(REFERENCE_CORNER)"
+    }
+  }
+  if {[regexp -all -- {-reference_pin} $text] != $count} {
+    lappend problems "[regexp -all -- {-reference_pin} $text] -reference_pin options, of which $count were read"
+  }
+  dict for {clock register} $chosen {
+    if {![dict exists $seen $clock]} {
+      lappend problems "no -reference_pin for $clock"
+    }
+  }
+  if {[llength $problems]} {
+    puts "HANDOFF REFERENCE FAIL: $::env(CHECKED_SDC): [join [lsort -unique $problems] {; }]"
+    exit 1
+  }
+  puts "HANDOFF REFERENCE PASS: $::env(CHECKED_SDC) names the register of [join [dict keys $chosen] {, }] that the sign-off takes at $::env(REFERENCE_CORNER) ($count port delays)"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
 
 write_sdc -no_timestamp -digits 3 $output
 
@@ -130,6 +195,7 @@ set written [read $channel]
 close $channel
 set channel [open $output w]
 puts $channel "# $design $::env(MODE) mode, written by flow/handoff_views.tcl from $::env(SDC_FILE)."
+puts $channel "# The port delays refer to the register nearest the mean clock arrival at $::env(REFERENCE_CORNER)."
 puts $channel "# The reason for each exception is given beside it there."
 puts -nonewline $channel $written
 close $channel
