@@ -620,21 +620,26 @@ same gate) on VSS and 1.609% on VDD, for 336.96 mW (runs record 23).
 6 Stage margins
 ===============
 
-Each stage's setup WNS at SS must lie within a recorded margin of the
-extracted WNS of the same run, because a later stage only sees what the
-estimate gave it. The margins are kept with their basis in the flow's
+Each stage's setup WNS at SS must lie within a recorded margin of the WNS
+of the same run after detailed routing with extracted parasitics, taken
+before the threshold swaps and the closure round, because those steps
+repair the very gap that the margin bounds and a later stage only sees what
+the estimate gave it. The margins are kept with their basis in the flow's
 margin settings, and ``make lane-stage-margins`` and ``top-stage-margins``
-check them.
+check them. A miss stands in the sign-off's pending list under the check's
+name, and the check is then open.
 
-============  ======  =======================  ====================
-stage         margin  what the estimate lacks  gap on run 13 (lane)
-============  ======  =======================  ====================
-placement     60 ps   propagated clocks        11.2 ps
-clock tree    35 ps   the routed wires         12.4 ps
-global route  15 ps   detours and RC error     0.0 ps
-============  ======  =======================  ====================
+============  ======  =======================  ===========  ==========
+stage         margin  what the estimate lacks  lane run 31  top run 29
+============  ======  =======================  ===========  ==========
+placement     60 ps   propagated clocks        47.4 ps      50.3 ps
+clock tree    35 ps   the routed wires         37.3 ps      25.5 ps
+global route  15 ps   detours and RC error     23.4 ps      41.1 ps
+============  ======  =======================  ===========  ==========
 
-On run 13 the lane's stages read +26.3, +2.7 and +15.1 ps against +15.1 ps
-after the ECO. Before the ECO the extracted WNS was -42.0 ps, because the
-fitted per-layer estimate leaves out via resistance on nets with many pins
-(runs record 13).
+Run 31's lane reads +26.7, +16.6 and +2.7 ps at the three stages against
+-20.7 ps routed, and run 29's top +19.3, -5.5 and +10.1 ps against -31.0
+ps, so global route misses its margin at both levels and the tree at the
+lane. The fitted per-layer estimate leaves out via resistance on nets with
+many pins (runs record 13), and the placement estimate reads long M2 and M3
+nets about 2.7 times short of extraction (runs record 23).
