@@ -630,16 +630,15 @@ check them. A miss stands in the sign-off's pending list under the check's
 name, and the check is then open.
 
 ============  ======  =======================  ===========  ==========
-stage         margin  what the estimate lacks  lane run 31  top run 29
+stage         margin  what the estimate lacks  lane run 31  top run 31
 ============  ======  =======================  ===========  ==========
-placement     60 ps   propagated clocks        47.4 ps      50.3 ps
-clock tree    35 ps   the routed wires         37.3 ps      25.5 ps
-global route  15 ps   detours and RC error     23.4 ps      41.1 ps
+placement     60 ps   propagated clocks        47.4 ps      49.9 ps
+clock tree    35 ps   the routed wires         37.3 ps      49.1 ps
+global route  15 ps   detours and RC error     23.4 ps      35.5 ps
 ============  ======  =======================  ===========  ==========
 
 Run 31's lane reads +26.7, +16.6 and +2.7 ps at the three stages against
--20.7 ps routed, and run 29's top +19.3, -5.5 and +10.1 ps against -31.0
-ps, so global route misses its margin at both levels and the tree at the
-lane. The fitted per-layer estimate leaves out via resistance on nets with
+-20.7 ps routed, and its top +16.0, +15.2 and +1.6 ps against -33.9 ps, so
+the tree and global route miss their margins at both levels. The fitted per-layer estimate leaves out via resistance on nets with
 many pins (runs record 13), and the placement estimate reads long M2 and M3
 nets about 2.7 times short of extraction (runs record 23).
