@@ -48,7 +48,7 @@ $(1)_ENV         = TECH_DIR=$(TECH_DIR) FLOW_SETTINGS=$$($(1)_SETTINGS) RESULT_D
 $(1)_TREE_ENV    = $$($(1)_ENV) CORNERS="$$($(1)_CORNERS)"
 $(1)_TREE_INPUTS = flow/load.tcl $$($(1)_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $$($(1)_SDC_INPUTS)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-eco $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-groute $(2)-route $(2)-eco $(2)-fix $(2)-final
 $(2)-synth:     $$($(1)_DIR)/synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-place:     $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/place.png
@@ -56,6 +56,7 @@ $(2)-cts:       $$($(1)_DIR)/4_cts.odb
 $(2)-groute:    $$($(1)_DIR)/5_groute.odb
 $(2)-route:     $$($(1)_DIR)/6_route.odb
 $(2)-eco:       $$($(1)_DIR)/6_eco.odb
+$(2)-fix:       $$($(1)_DIR)/6_fix.odb
 $(2)-final:     $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.png
 
 # Synthesis
@@ -137,10 +138,19 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.hash
 	$$($(1)_TREE_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/6_eco.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/6_eco.log; exit 1; }
 
-# Fill and final views, from the ECO stage's database
-$$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/6_eco.odb
-	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/final.tcl flow/image.tcl $$($(1)_TREE_INPUTS) \
+# Slew round on the routed database: drivers moved, no cell added
+$$($(1)_DIR)/6_fix.hash: FORCE $$($(1)_DIR)/6_eco.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/lane_fix.tcl flow/repair.tcl $$($(1)_TREE_INPUTS) \
 	  $$($(1)_DIR)/6_eco.odb
+
+$$($(1)_DIR)/6_fix.odb: $$($(1)_DIR)/6_fix.hash
+	$$($(1)_TREE_ENV) $(OPENROAD) flow/lane_fix.tcl > $$($(1)_DIR)/6_fix.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/6_fix.log; exit 1; }
+
+# Fill and final views, from the slew round's database
+$$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/6_fix.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/final.tcl flow/image.tcl $$($(1)_TREE_INPUTS) \
+	  $$($(1)_DIR)/6_fix.odb
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.hash
 	$$($(1)_TREE_ENV) $(OPENROAD) flow/final.tcl > $$($(1)_DIR)/final.log 2>&1 \

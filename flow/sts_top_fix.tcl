@@ -19,6 +19,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -134,27 +135,6 @@ set hold_before  [worst_slack -min]
 # Work lists
 # ----------------------------------------------------------------------------
 
-# {pin slew} of each pin over its slew limit at any corner
-proc slew_misses {file_name} {
-  global result_dir
-  set path [file join $result_dir $file_name]
-  report_check_types -max_slew -violators -digits 2 > $path
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  set misses [dict create]
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin limit slew]} {
-      if {![dict exists $misses $pin] || $slew > [dict get $misses $pin]} {
-        dict set misses $pin $slew
-      }
-    } elseif {[string match *VIOLATED* $line]} {
-      error "fix: unread line in the slew report: $line"
-    }
-  }
-  return $misses
-}
-
 # Endpoints under the hold target, worst first
 proc hold_endpoints {target} {
   set ends {}
@@ -223,13 +203,7 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   # nothing (without it, insert_buffer stopped with signal 8 in
   # Opendp::pointOffMacro).
   global_route -start_incremental -congestion_iterations 5 -allow_congestion
-  set held_cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held_cells $inst
-    }
-  }
+  set held_cells [lock_placed_cells]
   detailed_placement
   foreach inst $held_cells {
     $inst setPlacementStatus PLACED
@@ -449,14 +423,6 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   foreach name $skew_nets {
     dict set touched $name [$block findNet $name]
   }
-  proc strip_wires {nets} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
   strip_wires [dict values $touched]
   puts "fix: $hold_cells hold cells, $changed cells new or changed, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
@@ -465,43 +431,10 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   # Detailed routing
   # --------------------------------------------------------------------------
 
-  # The router on a routed database can stop with DRT-1231 on a pin whose
-  # net kept its wires (run 26: an untouched flop's scan enable beside a new
-  # buffer). A net routed again from its guide gets its pins' access anew,
-  # so the nets of that pin's cell lose their wires and the router runs
-  # again, up to fix(route_attempts) times.
-  set violations [file join $result_dir ${stem}_drc.rpt]
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
-  while 1 {
-    incr attempts
-    file delete $violations
-    if {![catch {detailed_route -output_drc $violations -droute_end_iter $route(end_iteration) -verbose 1} message]} {
-      break
-    }
-    if {$attempts >= $fix(route_attempts)
-        || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "fix: detailed route stopped: $message"
-    }
-    regsub -all {\\} $pin_name {} pin_name
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "fix: DRT-1231 names $pin_name, whose cell $inst_name is not in the block"
-    }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-        dict set touched [$net getName] $net
-      }
-    }
-    puts "fix: DRT-1231 on $pin_name, [llength $nets] nets of $inst_name routed again"
-    global_route -start_incremental -congestion_iterations 5 -allow_congestion
-    strip_wires $nets
-    global_route -end_incremental -congestion_iterations 5 -allow_congestion
-  }
+  set attempts [route_round [file join $result_dir ${stem}_drc.rpt] $fix(route_attempts) \
+    [list -droute_end_iter $route(end_iteration)] touched]
   set drc_count [detailed_route_num_drvs]
 }
 

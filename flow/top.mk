@@ -204,7 +204,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
 # stopped with RSZ-0074 on a net that the first round had made (run 28).
 
 $(TOP_DIR)/6_fix.hash: FORCE $(TOP_DIR)/6_eco.odb $(TOP_VIEWS)
-	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_fix.tcl flow/port_skew.tcl $(TOP_TREE_INPUTS) \
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_fix.tcl flow/port_skew.tcl flow/repair.tcl $(TOP_TREE_INPUTS) \
 	  $(TOP_DIR)/6_eco.odb $(TOP_DIR)/eco.spef $(TOP_DIR)/route_drc.rpt
 
 $(TOP_DIR)/6_fix.odb: $(TOP_DIR)/6_fix.hash
