@@ -962,3 +962,80 @@ this folder.
      - 0
      - 4,713.0
      - 25,855 / 32,255 / 33,111
+   * - lane
+     - ``make -j2 signoff THREADS=8`` from a clean checkout and an empty build folder, mended RTL (run 31)
+     - 80aa4ea
+     - global route
+     - +2.7
+     - 0
+     - +24.5 / +10.0
+     - 0
+     - \-
+     - 7,579.4
+     - 45,786 / 53,913 / 57,234
+   * - lane
+     - same ``make`` run (run 31)
+     - 80aa4ea
+     - detailed route (extracted), 0 markers
+     - -20.7
+     - -2,040.1
+     - +26.0 / +7.8
+     - \-
+     - 0 (router)
+     - 7,579.4
+     - 57,234
+   * - lane
+     - same ``make`` run (run 31)
+     - 80aa4ea
+     - swap round (99 swaps), final and sign-off; SIGNOFF FAIL, 28 passed, electrical failed on 14 scan-enable pins at FF (runs record 25)
+     - +15.2
+     - 0
+     - +26.0 / +8.9
+     - \-
+     - 0 (router)
+     - 7,579.4
+     - 57,234
+   * - top
+     - same ``make`` run (run 31), on run 31's lane
+     - 80aa4ea
+     - global route
+     - +1.6
+     - 0
+     - +10.6 / +10.1
+     - 7 gcells
+     - \-
+     - 4,693.5
+     - 25,914 / 32,123 / 32,958
+   * - top
+     - same ``make`` run (run 31)
+     - 80aa4ea
+     - detailed route (extracted), 0 markers
+     - -33.9
+     - -570.1
+     - -27.1 / -22.6
+     - \-
+     - 0 (router)
+     - 4,693.5
+     - 32,958
+   * - top
+     - same ``make`` run (run 31)
+     - 80aa4ea
+     - swap round
+     - +5.1
+     - 0
+     - -4.4 / -13.9
+     - \-
+     - 0 (router)
+     - 4,693.5
+     - 32,958
+   * - top
+     - same ``make`` run (run 31)
+     - 80aa4ea
+     - closure round and final; run stopped a minute into the top's sign-off (runs record 25)
+     - -10.1
+     - -49.3
+     - +12.8 / -2.3
+     - \-
+     - 0 (router)
+     - 4,700.4
+     - 32,999

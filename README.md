@@ -16,24 +16,35 @@ placement in `doc/images/sts_top_place.png`) are drawn by `flow/image.py`
 from run 30's databases, which equal runs 27 and 29 byte for byte: macros in
 grey, standard cells coloured by unit, fill left out.
 
-The design is **signed off**. Run 30 was one uninterrupted `make -j2
-signoff THREADS=8` from a clean checkout of f8fe9ab and an empty build
-folder (4 h 23 min). It gave SIGNOFF PASS at both levels (lane 29 checks
-passed, top 30 checks passed), and all nine own checks passed (runs record
-24). Every database it wrote equals the one of the earlier separate runs
-(lane run 27, top run 29), so the figures below hold for all three.
+The design at this commit is **not signed off**. Run 30 signed off both
+levels at f8fe9ab (one uninterrupted `make -j2 signoff THREADS=8` from an
+empty build folder, SIGNOFF PASS at both levels and all nine own checks,
+runs record 24), but that layout holds the RTL before the insert band mend
+(2f83a86), so it no longer matches the RTL here. Run 31 rebuilt both levels
+from the mended RTL at 80aa4ea in one `make -j2 signoff THREADS=8`. Its lane
+gave SIGNOFF FAIL: 28 checks passed, and electrical failed on 14
+scan-enable pins over the slew limit at FF (worst 332.8 ps against 320 ps).
+The top's flow on that lane ended with setup -10.1 ps at SS
+(`cmd_data[77]` into `u_cmd_router/held_lane[6]`) and hold -2.3 ps at FF
+on its own extraction, so the run was stopped a minute into the top's
+sign-off. A slew round for the routed lane (`make lane-fix`, which moves
+the drivers of such nets and adds no cell) was added after the run and has
+not yet completed a trial (runs record 25).
 
-The path there is in `runs/`: release 1.0 (commit 5c02039, runs record 16),
-whose top failed on overflowing channels, then the channel budget and
+The path to run 30 is in `runs/`: release 1.0 (commit 5c02039, runs record
+16), whose top failed on overflowing channels, then the channel budget and
 stream slices (runs records 18 and 19), the port reference and the RC
 refit (records 20 and 21), the closure round (record 22) and the
 port-register taps and slew estimate (record 23). What stays open is listed
-under "Open work"; `signoff/pending` is empty.
+under "Open work" and in `signoff/pending`.
 
 The RTL is frozen at commit e13134d (runs record 08). From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
-its commit and in `runs/`. Two such changes followed, both to the lane's
-simulation checks (40783fe and 0e350b3, runs record 10).
+its commit and in `runs/`. Three such changes followed: two to the lane's
+simulation checks (40783fe and 0e350b3, runs record 10), and the insert's
+band test, which now takes price minus base as numbers so that an insert
+below the base is refused when the band reaches 2^32 (2f83a86, design review
+case S7, runs record 25).
 
 ## Targets and results
 
@@ -45,61 +56,83 @@ lane's abstract and timing views, so those figures are estimates. Run 30
 (`make -j2 signoff THREADS=8` at f8fe9ab from an empty build folder) wrote
 the same databases as lane run 27 (which repeats run 16) and top run 29, so
 a figure named by run 16, 27 or 29 below is also run 30's, and its
-sign-off figures are the ones in `runs/signoff.csv`.
+sign-off figures are the ones in `runs/signoff.csv`. Those figures are of
+the RTL before the band mend. A figure that names run 31 is of the mended
+RTL here (`make -j2 signoff THREADS=8` at 80aa4ea, stopped in the top's
+flow).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
+| | | mended RTL: sign-off setup +15.2 ps at SS, hold +8.9 ps at FF, 31,898 timed endpoints; flow +2.7 ps at global route, -20.7 ps routed, +15.2 ps after 99 threshold swaps | run 31, 80aa4ea |
 | core clock, top | 900 MHz | sign-off: setup +4.8 ps at SS (`cmd_data[87]` into `u_cmd_router/held_lane[6]`), hold +4.6 ps at SS (`feed_in_tdata[266]` into the first rank), +10.0 ps at TT and +7.7 ps at FF, both modes, 22,216 timed endpoints; flow: setup +10.1 ps at global route, -31.0 ps routed, +5.0 ps after 62 threshold swaps, +4.8 ps after the closure round | run 29, 436c632 |
+| | | mended RTL, flow only: setup +1.6 ps at global route, -33.9 ps routed, +5.1 ps after 85 threshold swaps, -10.1 ps after the closure round; hold -2.3 ps at FF | run 31, 80aa4ea |
 | | | run 28 for comparison: setup +1.7 ps at SS, hold +6.2 ps at SS and +3.5 ps at FF | run 28, d341d72 |
 | | | run 26b for comparison: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
-| lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized; 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
+| lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized (run 31: 46,633); 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
 | top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 32,255 after the tree, 33,062 routed, 33,111 after the closure round (run 28: 32,059, 32,934, 32,976) | run 29 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
-| throughput | 450 M operations/s a side | `side_mops` 450.5 (lane bench), 457.1 (top bench) | run 16; top bench at 3632f72 |
+| throughput | 450 M operations/s a side | lane bench `side_mops` 450.5 (1,001 commands in 2,000 cycles); top bench sustained 448.9 M/s, counted over the last 1,536 cycles of each of 16 windows of 2,048 (12,256 commands in 24,576 cycles, `+window=2048`). The top's credit lets commands through in runs of 7 cycles with 7-cycle gaps, so a window's count depends on where its ends fall by up to 7 commands. The top bench's own `side_mops` of 457.1 also counts each window's start, while the offered side's empty queue takes a command every cycle | run 16; top bench at 554611b |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
 | channel use (R8) | the channels route | 8 overflowing gcells at global route (run 28: 7; run 20: 951); detailed route from 10,518 to 0 violations in 18 passes (43 min 5 s on 8 threads), and 0 after the closure round's new route of 66 nets | run 29 |
 | SLVT share | at most 28% of cells a level | lane 1.6%, top 1.0% | run 16; run 29 |
-| clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60) | run 16 |
+| clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60); mended RTL: port skew 28.9 ps at SS, clock slew 58.1 ps at TT | run 16; run 31 |
 | clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 48.1 ps at SS, 40.9 ps at TT, 36.4 ps at FF against 55.55 (`u_rel_merge/g_pair[3].u_node.skid_data[5]`, 0 of 169 over); `feed_clk` 21.5, 27.0 and 32.5 ps against 62.05; clock slew 58.6 ps at TT (at most 60); run 28: `core_clk` 58.7 ps at SS, 16 over | run 29; run 28 |
-| power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload | run 16 |
+| power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload; mended RTL 40.10 mW | run 16; run 31 |
 | power, top | each lane at its own run's power | 336.96 mW, of which the eight lanes count 320.7 mW (run 28: 336.8 mW) | run 29 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS; top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 29 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS (mended RTL, run 31: 0.677% VDD at a scan hop cell, 0.368% VSS); top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 29 |
 | RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.0%, 375 nets; M5 C +3.5%; M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
-| stage margins | each stage within its recorded margin | lane PASS; top PASS (placement 14.5 ps from the final WNS of +4.8 ps, against 60; tree 10.3 against 35; global route 5.3 against 15) | `make lane-stage-margins` and `make top-stage-margins` on run 29 |
+| stage margins | each stage within its recorded margin of the routed WNS before repair | **missed**, listed in `signoff/pending`: lane tree 37.3 ps against 35 and global route 23.4 ps against 15 (placement 47.4 against 60), from -20.7 ps routed; top tree 49.1 ps and global route 35.5 ps (placement 49.9), from -33.9 ps routed | run 31 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 29 checks passed; all nine own checks PASS | run 30, f8fe9ab |
+| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | RTL before the band mend: lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 30 checks passed; all nine own checks PASS. Mended RTL: **lane SIGNOFF FAIL**, 28 checks passed, electrical failed (14 scan-enable pins over 320 ps at FF, worst 332.8 ps); top not signed off, its flow ending at setup -10.1 ps and hold -2.3 ps | run 30, f8fe9ab; run 31, 80aa4ea |
 
 ## Open work
 
-None of these fails a check. Each names run 30, whose flow is the one on
-the main line.
-
+- The mended RTL is not signed off. Run 31's lane fails electrical on 14
+  scan-enable pins at FF (`u_heap_fall/level4_row[*]` SE and one clock
+  gate's SE, 324 to 333 ps against 320), on a net whose BUFx24 driver stands
+  at a corner of its 65 loads. `make lane-fix` now moves the driver of each
+  net over the limit to the centre of its loads and routes its nets again,
+  without adding a cell, so that the lane's views, and with them the top
+  built on them, can stay as they are (runs record 25). It has not yet run
+  inside `make signoff`.
+- Run 31's top misses setup and hold on the flow's own extraction after
+  its closure round: setup -10.1 ps at SS on the command router's contract
+  compare (`cmd_data[77]` and `[91]` into `held_lane[*]`), and hold -2.3 ps
+  at FF on five `u_cmd_router` endpoints where setup left no room for a
+  hold cell. The round's new wires took setup from +5.1 ps to -10.1 ps.
+  The top has no sign-off of the mended RTL, and `make handoff` has run on
+  the lane only. A whole `make -j2
+  signoff THREADS=8` from an empty build folder took 4 h 23 min in run 30;
+  on the machine of run 31 the lane alone took 2 h 30 min to its views.
+- Stage margins, judged against the routed WNS before repair: the tree
+  misses its 35 ps and global route its 15 ps at both levels in run 31
+  (listed in `signoff/pending`). The placement estimate reads the wire delay
+  of long nets on M2 and M3 about 2.7 times short of the extraction
+  although the RC correlation passes on every layer (runs record 23); the
+  cause of the rest of the gap has not been traced.
 - The flow's list of port registers takes in the three reset synchronizers'
   first stages, which sign-off does not count (171, 1,742 and 69 registers
-  against 169, 1,741 and 67). In run 29 that gave the core reset
-  synchronizer a port tap of its own and had the closure round swap one
-  `feed_clk` tree buffer to RVT for `u_reset_sync/u_feed.stage_first`. A
-  filter on unclocked path ends gives sign-off's counts (probe, runs record
-  23); it is not in the flow, which run 30 signed off as it stands.
-- Thin margins at sign-off: clock slew 58.6 ps at TT against 60, the worst
-  slew pin 318.2 ps against 320 (`u_lane3/scan_in[2]`), `core_clk` port
-  skew 48.1 ps against 55.55, setup +4.8 ps and hold +4.6 ps at SS.
-- The placement estimate reads the wire delay of long nets on M2 and M3
-  about 2.7 times short of the extraction, although the RC correlation
-  passes on every layer; only the closure round's slew step allows for it
-  (runs record 23). Setup falls from +10.1 ps at global route to -31.0 ps
-  routed.
+  against 169, 1,741 and 67 in run 29). A filter on unclocked path ends
+  gives sign-off's counts (probe, runs record 23); it is not in the flow.
+- Thin margins in run 30's sign-off: clock slew 58.6 ps at TT against 60,
+  the worst slew pin 318.2 ps against 320, `core_clk` port skew 48.1 ps
+  against 55.55, setup +4.8 ps and hold +4.6 ps at SS. Run 31's lane has
+  clock slew 58.1 ps at TT and slew pins at 315.9 ps (TT) and 316.5 ps (SS).
 - The closure round's retry after a DRT-1231 stop has never run, and a
-  second round from the first stops with RSZ-0074 (runs record 22).
-- Run 30's sign-off caught lane mutants 26 of 30 and 18 of 20, and top
-  mutants 29 of 30 and 17 of 20, within the bars. The six lane survivors
-  fall on the same RTL lines as the survivors in the table under
+  second round from the first stops with RSZ-0074 (runs record 22). The
+  lane's slew round showed that the error which the router raises holds
+  only the message's number, so the top's retry, which reads the pin from
+  that error and drops the name's escapes, cannot find the pin as written.
+  The lane's round reads the pin from the router's log instead.
+- Mutant survivors: run 31's lane sign-off caught 26 of 30 and 18 of 20,
+  and run 30's top 29 of 30 and 17 of 20, within the bars. The six lane
+  survivors fall on the same RTL lines as the survivors in the table under
   "Verification" (scrub, clear and queue logic), but each has not been
   proven to be that table's mutant, and the four top survivors have not
   been read.
@@ -126,7 +159,9 @@ top sign-off run shared it (the function checks took 196 s for the lane and
 within CI's 20-minute aim. At b41254a, `make ci THREADS=8` from an empty
 build folder and an empty `HOME` passed in 1,125 s on this machine while
 `make own-check-faults` shared it; an idle machine here has not been
-timed.
+timed. At 554611b, `make ci THREADS=4` from an empty build folder and an
+empty `HOME` passed in about 38 minutes on the slower machine of run 31,
+beside that run.
 
 The whole rebuild and sign-off of both levels is:
 
@@ -137,7 +172,9 @@ session a corner), the top to GDS, runs `signoff run` whole on the lane
 (beside the top's build, under `-j2`) and then on the top, with the
 project's own checks beside the top's sign-off. The verdicts and own-check results are collected in
 `build/signoff/make_signoff.txt`. It fails unless both
-levels give SIGNOFF PASS and every own check passes. Keep `THREADS` the same
+levels give SIGNOFF PASS and every own check passes or is OPEN. A check is
+OPEN when its only misses are listed in `signoff/pending` under its name
+(only the stage-margin checks read that file). Keep `THREADS` the same
 for every call: it is part of each stage's stamp, so another count reruns
 the flow from the floorplan.
 
@@ -146,7 +183,8 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
-| `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires; `lane-final` starts from the lane's |
+| `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires |
+| `make lane-fix` | slew round on the lane after its swap round: the driver of each net with a pin over the slew limit moved to the centre of its loads, no cell added, and its nets routed again; `lane-final` starts from it |
 | `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch), hold cells, slew buffers on an estimate with the extracted wire's resistance and sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets; `top-final` starts from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | top stages in `build/sts_top/` |
@@ -154,6 +192,7 @@ Other targets:
 | `make lane-reset-xcheck`, `top-reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
 | `make flat-timing` | both levels' final netlists and SPEF in one `sta` session a corner and mode |
 | `make own-check-faults` | each own check on its bad input, which must fail |
+| `make handoff`, `handoff-reference-faults` | hand-off views and their checks; the reference check on an SDC whose reference is moved to another flop, which must fail |
 
 Each stage saves a database and reruns only when the content of its inputs
 changes. `build/` is a cache and starts empty on a new machine.
@@ -175,13 +214,22 @@ into `build/tech/` at the start of every build.
 ## Hand-off views
 
 `make handoff` writes every view from the final databases into
-`build/handoff/` and fails unless each exists and is non-empty. On the lane
+`build/handoff/` and fails unless each exists and is non-empty, and unless
+each SDC names, for every clock, the port reference register that the
+sign-off takes at SS. It writes each SDC in a session with SS alone loaded,
+as the sign-off times one corner a session, and checks it in another
+(`build/handoff/reports/`, with the mean clock arrival at each corner). On the lane
 of run 16 and the top of run 17, which is built on that lane, it gave
-HANDOFF PASS at 66ca0a0.
+HANDOFF PASS at 66ca0a0, before the reference check. On run 31's lane at
+63b2469 both SDC files passed the reference check
+(`u_release/entry[139]$_DFF_P_/CLK` in function mode at SS, where one
+session with all three corners named `entry[152]`), and
+`make handoff-reference-faults` failed as it must; the top's views of the
+mended RTL have not been written.
 
 | view | lane (`sts_lane`) | top (`sts_top`) | rests on |
 |---|---|---|---|
-| GDS | merged with the kit's cells and the memories | merged with the eight lanes' GDS | the memories' layouts |
+| GDS | merged with the kit's cells; the memories are empty cells, since the kit has no layout of them | merged with the eight lanes' GDS; the memories are empty cells | \- |
 | LEF | the abstract that the top is built with (`sts_lane_top.lef`, without the M6 obstruction, see below) | an abstract of the top | \- |
 | Liberty | SS, TT and FF, one OpenROAD session a corner, from an SDC without the clock port's driving cell | the same | the memories' typical-only views |
 | netlist | final, with and without fill and physical cells | final | \- |
@@ -215,7 +263,7 @@ obstruction, so the copy without it is the one handed over.
 
 ## Verification
 
-The lane bench has eleven runs and the top bench twelve. The lane bench covers
+The lane bench has twelve runs and the top bench twelve. The lane bench covers
 each review finding, the reset rules, back-pressure, refusals and the
 sequence window, and a sustained workload that gives `side_mops` and the
 activity for power. Its directed cases are generated by the reference model.
@@ -241,7 +289,7 @@ caught 26 of 30 and 18 of 20; their survivors have not been read.
 | generation clear counter | counter not reset | the clear continues through reset and covers every row |
 | heap clear end | clear stops at row 247 | the 64-row memories are cleared several times over |
 
-The project's own checks beside the sign-off command are below. Each passed again, with the same figures, as part of run 30's `make -j2 signoff` at f8fe9ab (runs record 24):
+The project's own checks beside the sign-off command are below. Each passed again, with the same figures, as part of run 30's `make -j2 signoff` at f8fe9ab (runs record 24), on the RTL before the band mend. Run 31 was stopped before its own checks:
 
 | check | result | run |
 |---|---|---|
@@ -250,5 +298,5 @@ The project's own checks beside the sign-off command are below. Each passed agai
 | four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 29 |
 | flat timing | PASS in both modes at both corners with the SDC of 1dea219: slow func setup +4.8 ps, hold +4.6 ps; fast func hold +7.7 ps; slow shift hold +24.8 ps, fast shift hold +7.7 ps. With the SDC that built run 29 it failed at slow func (setup -9.8 ps, `cmd_data[87]` into `u_cmd_router/held_lane[6]`): the flat session took a lane register as the port reference, about 95 ps after the top's mean (runs record 23). Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 29 (at 436c632, then with its own `FLAT_DIR` at 1dea219) |
 | RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
-| stage margins | lane PASS; top PASS (gaps 14.5, 10.3, 5.3 ps) | `make lane-stage-margins` and `make top-stage-margins` on run 29 |
+| stage margins | against the routed WNS before repair: lane OPEN (tree 37.3 ps against 35, global route 23.4 against 15, both listed in `signoff/pending`); top OPEN (tree 49.1 ps, global route 35.5 ps, listed). Against the final WNS, which the check read before, both levels passed in run 30 | `scripts/stage_margins.py` on copies of run 31's summaries, with the pending rows of this commit |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 30 (f8fe9ab); 6669887 |
