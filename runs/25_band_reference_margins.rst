@@ -130,7 +130,7 @@ ran 1.3 to 2.3 times longer than in run 30.
    final and views     20:05:32  \-      \-      \-         6 min
    ==================  ========  ======  ======  =========  ======
 
-Hold is the worse of SS and FF. The route ended with 0 markers after 85
+Hold is the worse of SS and FF. The route ended with 0 markers after 89
 minutes. The lane's sign-off ran beside the top's build and ended at
 20:21:
 
@@ -154,7 +154,7 @@ to 46.7 um). The same pins read 315.9 ps at TT. The swap round keeps every
 wire and cannot strengthen a BUFx24 further.
 
 The top's flow, on run 31's lane views, ran as below. Its final stage
-ended at 22:48:38, and the run was stopped by hand at 22:49, a minute into
+ended at 22:48:38, and the run was stopped at 22:49, a minute into
 the top's sign-off, because the flow's own figures already missed setup and
 hold.
 
