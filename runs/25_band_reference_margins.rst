@@ -223,9 +223,11 @@ The top's closure round reruns in any case, since its script changed.
 The second trial of the lane's round (at e31604e's logic, before the
 procedures moved to ``flow/repair.tcl``) met DRT-1231 on the same pin after
 four router passes, read the pin from the router's log, took the wires off
-that cell's 5 nets and started the router again. It was still running when
-this record was written, so whether the round reaches 0 slew pins and 0
-markers is not known.
+that cell's 5 nets and started the router again. That router run's first
+pass found 18,545 markers, as it took up every net of the lane again, and
+the trial was stopped there. Whether the round reaches 0 slew pins and 0
+markers is not known; a route of a few nets that leaves the rest of the
+lane as it is remains to be found.
 
 Not run
 =======

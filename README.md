@@ -99,8 +99,10 @@ flow).
   at a corner of its 65 loads. `make lane-fix` now moves the driver of each
   net over the limit to the centre of its loads and routes its nets again,
   without adding a cell, so that the lane's views, and with them the top
-  built on them, can stay as they are (runs record 25). It has not yet run
-  inside `make signoff`.
+  built on them, can stay as they are (runs record 25). Its two trials on
+  a copy of the lane stopped the router with DRT-1231, and after the retry
+  the router took up every net again (18,545 markers in its first pass),
+  so the round is not yet usable.
 - Run 31's top misses setup and hold on the flow's own extraction after
   its closure round: setup -10.1 ps at SS on the command router's contract
   compare (`cmd_data[77]` and `[91]` into `held_lane[*]`), and hold -2.3 ps
