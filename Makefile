@@ -140,12 +140,12 @@ $$($(1)_DIR)/6_eco.odb: $$($(1)_DIR)/6_eco.hash
 
 # Slew round on the routed database: drivers moved, no cell added
 $$($(1)_DIR)/6_fix.hash: FORCE $$($(1)_DIR)/6_eco.odb
-	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/lane_fix.tcl flow/repair.tcl $$($(1)_TREE_INPUTS) \
-	  $$($(1)_DIR)/6_eco.odb
+	@$(STAMP) $$@ "$(THREADS) $$($(1)_CORNERS)" flow/lane_fix.tcl flow/repair.tcl flow/access_retry.sh \
+	  $$($(1)_TREE_INPUTS) $$($(1)_DIR)/6_eco.odb
 
 $$($(1)_DIR)/6_fix.odb: $$($(1)_DIR)/6_fix.hash
-	$$($(1)_TREE_ENV) $(OPENROAD) flow/lane_fix.tcl > $$($(1)_DIR)/6_fix.log 2>&1 \
-	  || { tail -20 $$($(1)_DIR)/6_fix.log; exit 1; }
+	$$($(1)_TREE_ENV) sh flow/access_retry.sh $$($(1)_DIR)/6_fix.log $$($(1)_DIR)/fix_access.txt 3 \
+	  $(OPENROAD) flow/lane_fix.tcl
 
 # Fill and final views, from the slew round's database
 $$($(1)_DIR)/final.hash: FORCE $$($(1)_DIR)/6_fix.odb

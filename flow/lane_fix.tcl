@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] repair.tcl]
 load_database 6_eco.odb
 
 set block [ord::get_db_block]
+set access_file [file join $result_dir fix_access.txt]
 
 # The swap round's extraction of this database is read, not made again
 proc read_eco_parasitics {} {
@@ -123,12 +124,16 @@ if {[dict size $drivers] > 0} {
   # Routing
   # --------------------------------------------------------------------------
 
+  # Cells on which an earlier run of this round met DRT-1231 (route_round)
+  foreach net [access_nets $access_file] {
+    dict set touched [$net getName] $net
+  }
   strip_wires [dict values $touched]
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
-  route_round [file join $result_dir fix_drc.rpt] 3 {} touched
+  route_round [file join $result_dir fix_drc.rpt] $access_file {}
   set drc_count [detailed_route_num_drvs]
 } else {
   set drc_count 0

@@ -35,46 +35,68 @@ proc strip_wires {nets} {
 # Detailed routing after a round's changes. The router on a routed database
 # can stop with DRT-1231 on a pin whose net kept its wires (run 26: an
 # untouched flop's scan enable beside a new buffer; run 31's lane: a flop
-# beside a moved driver). A net routed again from its guide gets its pins'
-# access anew, so the nets of that pin's cell lose their wires and the
-# router runs again, up to max_attempts times. The error that the router
-# raises holds only the message's number, so the pin is read from its log,
-# where bus brackets keep the database's escapes. Returns the number of
-# router runs; touched_name names the caller's dict of nets routed again.
-proc route_round {violations max_attempts router_options touched_name} {
-  upvar $touched_name touched
+# far from the round's changes). A net routed again from its guide gets its
+# pins' access anew, so the round runs again from its input with the nets of
+# that pin's cell stripped as well. A second router run in the same session
+# after the error took up every net of the lane (18,545 markers in its first
+# pass), so the round stops instead: the pin's cell is added to access_file,
+# and the make recipe runs the round again, which reads the file through
+# access_nets. The error that the router raises holds only the message's
+# number, so the pin is read from its log, where bus brackets keep the
+# database's escapes.
+proc route_round {violations access_file router_options} {
   set block [ord::get_db_block]
-  set attempts 0
-  while 1 {
-    incr attempts
-    file delete $violations
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $violations {*}$router_options -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return $attempts
-    }
-    if {$attempts >= $max_attempts || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-      error "fix: detailed route stopped: $message"
-    }
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
+  file delete $violations
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $violations {*}$router_options -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    error "fix: detailed route stopped: $message"
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  if {[$block findInst $inst_name] eq "NULL"} {
+    error "fix: DRT-1231 names $pin_name, whose cell $inst_name is not in the block"
+  }
+  if {$inst_name in [access_cell_names $access_file]} {
+    error "fix: DRT-1231 on $pin_name, whose cell's nets were already routed again"
+  }
+  set channel [open $access_file a]
+  puts $channel $inst_name
+  close $channel
+  error "fix: DRT-1231 on $pin_name; ACCESS RETRY: $inst_name added to $access_file for the next run"
+}
+
+# Cell names that earlier runs of a round listed in access_file, one a line
+proc access_cell_names {access_file} {
+  if {![file exists $access_file]} {
+    return {}
+  }
+  set channel [open $access_file r]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return [lmap name $names {expr {$name eq "" ? [continue] : $name}}]
+}
+
+# The signal nets of the cells in access_file, whose wires the round strips
+proc access_nets {access_file} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [access_cell_names $access_file] {
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "fix: DRT-1231 names $pin_name, whose cell $inst_name is not in the block"
+      error "fix: $access_file names $name, which is not in the block"
     }
-    set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         lappend nets $net
-        dict set touched [$net getName] $net
       }
     }
-    puts "fix: DRT-1231 on $pin_name, [llength $nets] nets of $inst_name routed again"
-    global_route -start_incremental -congestion_iterations 5 -allow_congestion
-    strip_wires $nets
-    global_route -end_incremental -congestion_iterations 5 -allow_congestion
   }
+  return $nets
 }
 
 # Locks every placed cell and returns them. A legalising pass with all of

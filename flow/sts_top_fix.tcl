@@ -49,7 +49,6 @@ set fix(hold_setup_room)  30
 set fix(slew_wire_res)    0.0646
 set fix(slew_margin)      20
 set fix(max_fanout)       32
-set fix(route_attempts)   3
 # Port registers farther than fix(skew_target) of the sign-off's limit (5%
 # of the period) from their clock's mean have their tree driver moved to a
 # faster or slower flavour, up to fix(skew_steps) times (port_skew.tcl).
@@ -190,6 +189,7 @@ set drc_count  0
 set hold_cells 0
 set touched    [dict create]
 set attempts   0
+set access_file [file join $result_dir ${stem}_access.txt]
 set skew_nets {}
 set skew_late [expr {[lindex $skew_after 0] > $fix(skew_target) && [lindex $skew_after 2] > 0}]
 if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $skew_late > 0} {
@@ -423,6 +423,10 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   foreach name $skew_nets {
     dict set touched $name [$block findNet $name]
   }
+  # Cells on which an earlier run of this round met DRT-1231 (route_round)
+  foreach net [access_nets $access_file] {
+    dict set touched [$net getName] $net
+  }
   strip_wires [dict values $touched]
   puts "fix: $hold_cells hold cells, $changed cells new or changed, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
@@ -433,8 +437,9 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
 
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
-  set attempts [route_round [file join $result_dir ${stem}_drc.rpt] $fix(route_attempts) \
-    [list -droute_end_iter $route(end_iteration)] touched]
+  route_round [file join $result_dir ${stem}_drc.rpt] $access_file \
+    [list -droute_end_iter $route(end_iteration)]
+  set attempts [expr {1 + [llength [access_cell_names $access_file]]}]
   set drc_count [detailed_route_num_drvs]
 }
 

@@ -204,12 +204,12 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.hash
 # stopped with RSZ-0074 on a net that the first round had made (run 28).
 
 $(TOP_DIR)/6_fix.hash: FORCE $(TOP_DIR)/6_eco.odb $(TOP_VIEWS)
-	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_fix.tcl flow/port_skew.tcl flow/repair.tcl $(TOP_TREE_INPUTS) \
-	  $(TOP_DIR)/6_eco.odb $(TOP_DIR)/eco.spef $(TOP_DIR)/route_drc.rpt
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_fix.tcl flow/port_skew.tcl flow/repair.tcl \
+	  flow/access_retry.sh $(TOP_TREE_INPUTS) $(TOP_DIR)/6_eco.odb $(TOP_DIR)/eco.spef $(TOP_DIR)/route_drc.rpt
 
 $(TOP_DIR)/6_fix.odb: $(TOP_DIR)/6_fix.hash
-	$(TOP_TREE_ENV) FIX_ROUND=1 $(OPENROAD) flow/sts_top_fix.tcl > $(TOP_DIR)/6_fix.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/6_fix.log; exit 1; }
+	$(TOP_TREE_ENV) FIX_ROUND=1 sh flow/access_retry.sh $(TOP_DIR)/6_fix.log $(TOP_DIR)/fix_access.txt 3 \
+	  $(OPENROAD) flow/sts_top_fix.tcl
 
 # ----------------------------------------------------------------------------
 # Fill and final views
