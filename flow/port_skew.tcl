@@ -61,12 +61,16 @@ proc port_register_offsets {names} {
 }
 
 # {ratio pin_name offset_ps corner} of the port register farthest from its
-# clock's mean, as a share of that clock's limit
-proc port_skew_worst {names share} {
+# clock's mean, as a share of that clock's limit; the clock pins in skip
+# are left out
+proc port_skew_worst {names share {skip {}}} {
   set worst [list 0.0 "" 0.0 ""]
   dict for {clock pins} [port_register_offsets $names] {
     set limit [expr {$share * [get_property [get_clocks $clock] period]}]
     dict for {pin_name corners} $pins {
+      if {$pin_name in $skip} {
+        continue
+      }
       dict for {corner offset} $corners {
         set ratio [expr {abs($offset) / $limit}]
         if {$ratio > [lindex $worst 0]} {
@@ -144,6 +148,30 @@ proc rise_arrival_ps {pin clock_name} {
   return [dict map {corner seconds} [dict get $found $clock_name] {expr {$seconds * 1e12}}]
 }
 
+# {setup hold} in ps: the worst setup slack at the data inputs of the cell
+# of clock pin `pin` and the worst hold slack through its outputs
+proc register_slacks {pin} {
+  set setup 1e9
+  set hold  1e9
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_register_clock]} {
+      continue
+    }
+    set direction [get_property $other direction]
+    set property  [expr {$direction eq "input" ? "slack_max" : "slack_min"}]
+    set slack [get_property $other $property]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set setup [expr {min($setup, $slack)}]
+    } elseif {$direction eq "output"} {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  return [list $setup $hold]
+}
+
 # Moves the clock pin of the farthest port register, when it is late, onto
 # a net higher up its own branch of the tree: the input net of the buffer
 # that drives it, or of that buffer's driver, up to `levels` buffers up. On
@@ -152,10 +180,17 @@ proc rise_arrival_ps {pin clock_name} {
 # brings it within `target` of the limit at every corner is taken, or else
 # the level that brings it nearest. A net whose driver lies farther than
 # `reach` from the register is not taken, so that the new branch stays a
-# leaf's length. Returns the names of the two nets that change, or nothing
-# when no level brings it nearer.
-proc reparent_late_register {names share target levels reach} {
-  lassign [port_skew_worst $names $share] ratio pin_name offset corner
+# leaf's length. A level is taken only while the register keeps setup_floor
+# of setup at its inputs and hold_floor of hold past its outputs, each less
+# the earlier arrival, as the extraction times them before the move: a
+# register clocked earlier loses that time on the paths into it (run 31:
+# the moves of u_cmd_router/held_lane[*] cost 15 ps of routed setup on
+# cmd_data paths that had 5 ps). The clock pins in skip are passed over.
+# Returns {moved NET NET} with the two nets that change, {held PIN} when no
+# level brings the farthest register nearer within the floors, or nothing
+# when it lies within the target or is early.
+proc reparent_late_register {names share target levels reach setup_floor hold_floor {skip {}}} {
+  lassign [port_skew_worst $names $share $skip] ratio pin_name offset corner
   if {$ratio <= $target || $offset <= 0} {
     return {}
   }
@@ -200,12 +235,21 @@ proc reparent_late_register {names share target levels reach} {
       break
     }
     set worst 0.0
+    set shift 0.0
     dict for {at value} $offsets {
-      set moved [expr {$value - ([dict get $here $at] - [dict get $there $at])}]
+      set earlier [expr {[dict get $here $at] - [dict get $there $at]}]
+      set shift [expr {max($shift, $earlier)}]
+      set moved [expr {$value - $earlier}]
       set worst [expr {max($worst, abs($moved) / $limit)}]
     }
-    puts [format "port skew: %s on %s (%d up) would be %.2f of the limit" $pin_name \
-      [get_full_name $net] $level $worst]
+    lassign [register_slacks $pin] setup hold
+    set setup [expr {$setup - $shift}]
+    set hold  [expr {$hold - $shift}]
+    puts [format "port skew: %s on %s (%d up) would be %.2f of the limit, setup %.1f ps, hold %.1f ps" \
+      $pin_name [get_full_name $net] $level $worst $setup $hold]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      break
+    }
     if {$worst < $best_ratio} {
       set best $net
       set best_ratio $worst
@@ -215,11 +259,12 @@ proc reparent_late_register {names share target levels reach} {
     }
   }
   if {$best eq ""} {
-    return {}
+    puts "port skew: $pin_name stays"
+    return [list held $pin_name]
   }
   disconnect_pin $home $pin
   connect_pin $best $pin
   puts [format "port skew: %s moved from %s to %s, %.2f to about %.2f of the limit" $pin_name \
     [get_full_name $home] [get_full_name $best] $ratio $best_ratio]
-  return [list [get_full_name $home] [get_full_name $best]]
+  return [list moved [get_full_name $home] [get_full_name $best]]
 }

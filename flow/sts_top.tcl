@@ -51,6 +51,17 @@ set place(hop_buffer)     BUFx4f_ASAP7_75t_L
 # scales to about 240 ps. The bits have over 600 ps of setup slack, so the
 # stages that a shorter spacing adds cost nothing that binds.
 set place(stream_wire)    120
+# The command and event inputs run along the north edge from their ports to
+# the command router and the event broadcast. In run 31 cmd_data[77] ran
+# 275 um in two nets of 127 and 130 um (83 and 94 ps of extracted wire
+# delay, 252 and 288 ps of slew at their loads) into
+# u_cmd_router/held_lane[*], whose paths then had 5 ps of setup only while
+# their registers were clocked 50 to 55 ps after the mean, at the edge of
+# the port-skew limit; pulling them in cost 15 to 26 ps. Every net of these
+# ports' buffer trees is split at port_wire before the timing repair, on the
+# placement estimate, which reads such a wire short by about 2.7 times.
+set place(port_wire)      60
+set place(port_wire_ports) {cmd_valid cmd_data[*] evt_valid evt_data[*]}
 
 # ----------------------------------------------------------------------------
 # Port budgets

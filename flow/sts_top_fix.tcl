@@ -144,6 +144,29 @@ proc hold_endpoints {target} {
   return $ends
 }
 
+# The input pin on end_pin's worst hold path, nearest the endpoint, whose
+# setup slack is at least min_setup; empty if the path has none before its
+# start point
+proc hold_cell_pin {end_pin min_setup} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $end_pin] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
+      break
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup >= $min_setup} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 # Nets that the route stage's marker report names
 proc marker_nets {} {
   global result_dir
@@ -214,22 +237,37 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
   # Port-register skew that no flavour mends
   # --------------------------------------------------------------------------
 
-  for {set step 0} {$step < $fix(skew_steps)} {incr step} {
-    set moved [reparent_late_register $port_names $fix(skew_share) $fix(skew_target) \
-      $fix(reparent_levels) $cts(leaf_wire)]
-    if {$moved eq ""} {
+  set skew_setup_floor [expr {min([worst_slack -max], $route(setup_margin))}]
+  set skew_hold_floor  [expr {min([worst_slack -min], 0.0)}]
+  # A register that cannot move within the floors stays, and the next one
+  # out is taken: run 31's closure trial left u_cmd_router/held_lane[1]
+  # (no setup room) at 0.96 and stopped, and after the route
+  # u_evt_broadcast/held_lane[3], never taken, stood at 1.02 of the limit.
+  set skew_held {}
+  while {[llength $skew_nets] < 2 * $fix(skew_steps) && [llength $skew_held] < $fix(skew_steps)} {
+    set result [reparent_late_register $port_names $fix(skew_share) $fix(skew_target) \
+      $fix(reparent_levels) $cts(leaf_wire) $skew_setup_floor $skew_hold_floor $skew_held]
+    if {$result eq ""} {
       break
     }
-    lappend skew_nets {*}$moved
+    if {[lindex $result 0] eq "held"} {
+      lappend skew_held [lindex $result 1]
+      continue
+    }
+    lappend skew_nets {*}[lrange $result 1 end]
   }
 
   # --------------------------------------------------------------------------
   # Hold
   # --------------------------------------------------------------------------
 
-  # Each endpoint takes hold cells in front of it, one at a time, until its
-  # hold slack reaches the target, while its setup slack keeps
+  # Each endpoint takes hold cells, one at a time, until its hold slack
+  # reaches the target. A cell goes on the endpoint's worst hold path, in
+  # front of the input pin nearest the endpoint whose setup slack keeps
   # fix(hold_setup_room) above the margin, which covers one more cell at SS.
+  # Where the hold path joins a longer setup path, that pin lies ahead of
+  # the join (run 31: cmd_valid into u_cmd_router/held_price[9] had 9.4 ps
+  # of setup at the register and left -2.3 ps of hold at FF).
   unset_dont_use $tech(hold_cells)
   set master [lindex [get_lib_cells */$fix(hold_cell)] 0]
   if {$master eq ""} {
@@ -244,16 +282,16 @@ if {[dict size $slew_before] + [llength $hold_ends] + [dict size $markers] + $sk
     }
     for {set count 0} {$count < $fix(hold_cells_max)} {incr count} {
       set hold  [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
       if {$hold >= $fix(hold_target)} {
         break
       }
-      if {$setup ne "" && $setup < $route(setup_margin) + $fix(hold_setup_room)} {
-        puts [format "fix: %s keeps %.1f ps of hold, setup %.1f ps leaves no room" $name $hold $setup]
+      set load [hold_cell_pin $pin [expr {$route(setup_margin) + $fix(hold_setup_room)}]]
+      if {$load eq ""} {
+        puts [format "fix: %s keeps %.1f ps of hold, no pin on its hold path leaves setup room" $name $hold]
         break
       }
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $load] -load_pins $load \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${stem}_hold$hold_cells -net_name ${stem}_hold_net$hold_cells
       incr hold_cells

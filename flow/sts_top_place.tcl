@@ -264,6 +264,44 @@ foreach net $held_nets {
 }
 
 repair_design
+
+# Nets of the command and event ports' buffer trees, split at
+# place(port_wire) with every other net held
+proc port_tree_nets {net nets_name} {
+  upvar $nets_name nets
+  if {[dict exists $nets [$net getName]]} {
+    return
+  }
+  dict set nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        port_tree_nets [$output getNet] nets
+      }
+    }
+  }
+}
+set port_nets [dict create]
+foreach port [get_ports $place(port_wire_ports)] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  port_tree_nets $net port_nets
+}
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $port_nets [$net getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "command and event port trees: [dict size $port_nets] nets split at $place(port_wire) um"
+repair_design -max_wire_length $place(port_wire)
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 read_sdc $::env(SDC_FILE)
 
 repair_timing -setup -repair_tns 100
