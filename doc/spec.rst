@@ -630,15 +630,19 @@ check them. A miss stands in the sign-off's pending list under the check's
 name, and the check is then open.
 
 ============  ======  =======================  ===========  ==========
-stage         margin  what the estimate lacks  lane run 31  top run 31
+stage         margin  what the estimate lacks  lane run 31  top run 32
 ============  ======  =======================  ===========  ==========
-placement     60 ps   propagated clocks        47.4 ps      49.9 ps
-clock tree    35 ps   the routed wires         37.3 ps      49.1 ps
-global route  15 ps   detours and RC error     23.4 ps      35.5 ps
+placement     60 ps   propagated clocks        47.4 ps      74.1 ps
+clock tree    35 ps   the routed wires         37.3 ps      106.4 ps
+global route  15 ps   detours and RC error     23.4 ps      83.9 ps
 ============  ======  =======================  ===========  ==========
 
-Run 31's lane reads +26.7, +16.6 and +2.7 ps at the three stages against
--20.7 ps routed, and its top +16.0, +15.2 and +1.6 ps against -33.9 ps, so
-the tree and global route miss their margins at both levels. The fitted per-layer estimate leaves out via resistance on nets with
+Run 31's lane, which run 32 keeps up to its swap round, reads +26.7, +16.6
+and +2.7 ps at the three stages against -20.7 ps routed, so the tree and
+global route miss their margins. Run 32's top reads +1.0, +33.3 and +10.8
+ps against -73.1 ps routed, on a reset path from ``u_reset_sync`` into
+``u_evt_broadcast``, so every stage misses (why that path lost so much has
+not been traced); run 31's top read gaps of
+49.9, 49.1 and 35.5 ps. The fitted per-layer estimate leaves out via resistance on nets with
 many pins (runs record 13), and the placement estimate reads long M2 and M3
 nets about 2.7 times short of extraction (runs record 23).

@@ -21,7 +21,7 @@ LANE_LEF       = $(LANE_VIEWS)/sts_lane.lef
 LANE_LIB       = $(LANE_VIEWS)/sts_lane_SS.lib
 
 TOP_CORNERS          ?= slow fast
-# The detailed route runs to the settings' bound of 20 iterations. A number
+# The detailed route runs to the settings' bound of 64 iterations. A number
 # here bounds a quick trial tighter, as runs 10 to 17 did while the stream
 # ranks' crossings overflowed (finding R8).
 TOP_ROUTE_ITERATIONS ?=

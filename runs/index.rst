@@ -1039,3 +1039,69 @@ this folder.
      - 0 (router)
      - 4,700.4
      - 32,999
+   * - lane
+     - ``make lane-fix THREADS=8`` on run 31's build (run 32); the router stopped with DRT-1231 in the first run, and the second run, with that cell's nets stripped, routed clean (runs record 26)
+     - e3ac1be
+     - slew round: 2 drivers moved, 9 nets routed again, 0 markers; slew pins 14 to 0
+     - +14.8
+     - 0
+     - +26.0 / +9.1
+     - \-
+     - 0 (router)
+     - 7,579.4
+     - 57,234
+   * - lane
+     - ``make -j2 signoff-lane lane-views THREADS=8`` (run 32)
+     - e3ac1be
+     - final and views; sign-off gave SIGNOFF PASS, 29 passed (runs record 26)
+     - +14.8
+     - 0
+     - +26.0 / +9.1
+     - \-
+     - 0 (router)
+     - 7,579.4
+     - 57,234
+   * - top
+     - ``flow/sts_top_fix.tcl`` outside make on run 31's swap-round database, 6 threads (run 32, trial 6; runs record 26)
+     - working files of 8d72118 before the pass-over of held registers
+     - closure round, routed: 105 nets, 0 markers; farthest port register 1.02 of the skew limit
+     - +6.3
+     - 0
+     - +13.4 / +4.9
+     - \-
+     - 0 (router)
+     - 4,701.5
+     - 33,018
+   * - top
+     - ``make top-eco THREADS=8`` on run 32's lane views (run 32)
+     - 8d72118
+     - global route
+     - +10.8
+     - 0
+     - +11.0 / +15.4
+     - 35 gcells (channel N)
+     - \-
+     - 4,736.3
+     - 26,089 / 32,483 / 33,249
+   * - top
+     - same ``make`` run (run 32)
+     - 8d72118
+     - detailed route (extracted), 63 passes
+     - -73.1
+     - -744.0
+     - -8.2 / -4.6
+     - \-
+     - 2 (router)
+     - 4,736.3
+     - 33,249
+   * - top
+     - same ``make`` run (run 32)
+     - 8d72118
+     - swap round (44 swaps); stopped before the closure round (runs record 26)
+     - +5.4
+     - 0
+     - -8.2 / +6.6
+     - \-
+     - 2 (router)
+     - 4,736.3
+     - 33,249

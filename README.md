@@ -11,25 +11,29 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 
 ![Routed lane](doc/images/sts_lane_final.png)
 
-The routed lane above and the top (`doc/images/sts_top_final.png`, with its
-placement in `doc/images/sts_top_place.png`) are drawn by `flow/image.py`
-from run 30's databases, which equal runs 27 and 29 byte for byte: macros in
-grey, standard cells coloured by unit, fill left out.
+The routed lane above is drawn by `flow/image.py` from run 32's database
+(the mended RTL after its slew round), and the top
+(`doc/images/sts_top_final.png`, with its placement in
+`doc/images/sts_top_place.png`) from run 30's, which equals runs 27 and 29
+byte for byte: macros in grey, standard cells coloured by unit, fill left
+out.
 
 The design at this commit is **not signed off**. Run 30 signed off both
 levels at f8fe9ab (one uninterrupted `make -j2 signoff THREADS=8` from an
 empty build folder, SIGNOFF PASS at both levels and all nine own checks,
 runs record 24), but that layout holds the RTL before the insert band mend
 (2f83a86), so it no longer matches the RTL here. Run 31 rebuilt both levels
-from the mended RTL at 80aa4ea in one `make -j2 signoff THREADS=8`. Its lane
-gave SIGNOFF FAIL: 28 checks passed, and electrical failed on 14
-scan-enable pins over the slew limit at FF (worst 332.8 ps against 320 ps).
-The top's flow on that lane ended with setup -10.1 ps at SS
-(`cmd_data[77]` into `u_cmd_router/held_lane[6]`) and hold -2.3 ps at FF
-on its own extraction, so the run was stopped a minute into the top's
-sign-off. A slew round for the routed lane (`make lane-fix`, which moves
-the drivers of such nets and adds no cell) was added after the run and has
-not yet completed a trial (runs record 25).
+from the mended RTL at 80aa4ea; its lane failed electrical on 14
+scan-enable pins at FF, and its top's flow missed setup and hold (runs
+record 25). Run 32 continued on run 31's build: the lane's slew round
+(`make lane-fix`) moved the two drivers and routed their nets again, and
+the lane gave **SIGNOFF PASS** at e3ac1be (29 checks passed). Its timing
+views changed by about 0.4 ps, so the top was laid out again at
+8d72118 with a changed closure round and split command and event port
+nets. Run 32's top reached its swap round (setup +5.4 ps at SS, hold -8.2
+ps at SS on one endpoint, +6.6 ps at FF, after -73.1 ps routed with 2
+router markers) and was stopped before its closure round, so the top has
+no final database or sign-off of the mended RTL (runs record 26).
 
 The path to run 30 is in `runs/`: release 1.0 (commit 5c02039, runs record
 16), whose top failed on overflowing channels, then the channel budget and
@@ -65,9 +69,10 @@ flow).
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
-| | | mended RTL: sign-off setup +15.2 ps at SS, hold +8.9 ps at FF, 31,898 timed endpoints; flow +2.7 ps at global route, -20.7 ps routed, +15.2 ps after 99 threshold swaps | run 31, 80aa4ea |
+| | | mended RTL: sign-off setup +14.8 ps at SS, hold +9.1 ps at FF, 31,898 timed endpoints (SIGNOFF PASS); flow +2.7 ps at global route, -20.7 ps routed, +15.2 ps after 99 threshold swaps (run 31), +14.8 ps after the slew round (run 32) | run 32, e3ac1be (stages to the swap round from run 31, 80aa4ea) |
 | core clock, top | 900 MHz | sign-off: setup +4.8 ps at SS (`cmd_data[87]` into `u_cmd_router/held_lane[6]`), hold +4.6 ps at SS (`feed_in_tdata[266]` into the first rank), +10.0 ps at TT and +7.7 ps at FF, both modes, 22,216 timed endpoints; flow: setup +10.1 ps at global route, -31.0 ps routed, +5.0 ps after 62 threshold swaps, +4.8 ps after the closure round | run 29, 436c632 |
 | | | mended RTL, flow only: setup +1.6 ps at global route, -33.9 ps routed, +5.1 ps after 85 threshold swaps, -10.1 ps after the closure round; hold -2.3 ps at FF | run 31, 80aa4ea |
+| | | mended RTL with split port trees, flow only, stopped before the closure round: setup +1.0 ps at placement, +33.3 ps after the tree, +10.8 ps at global route, -73.1 ps routed, +5.4 ps after 44 threshold swaps; hold -8.2 ps at SS on one endpoint, +6.6 ps at FF | run 32, 8d72118 |
 | | | run 28 for comparison: setup +1.7 ps at SS, hold +6.2 ps at SS and +3.5 ps at FF | run 28, d341d72 |
 | | | run 26b for comparison: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
@@ -80,41 +85,51 @@ flow).
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
 | channel use (R8) | the channels route | 8 overflowing gcells at global route (run 28: 7; run 20: 951); detailed route from 10,518 to 0 violations in 18 passes (43 min 5 s on 8 threads), and 0 after the closure round's new route of 66 nets | run 29 |
 | SLVT share | at most 28% of cells a level | lane 1.6%, top 1.0% | run 16; run 29 |
-| clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60); mended RTL: port skew 28.9 ps at SS, clock slew 58.1 ps at TT | run 16; run 31 |
+| clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60); mended RTL: port skew 29.1 ps at SS, clock slew 58.1 ps at TT | run 16; run 32 |
 | clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 48.1 ps at SS, 40.9 ps at TT, 36.4 ps at FF against 55.55 (`u_rel_merge/g_pair[3].u_node.skid_data[5]`, 0 of 169 over); `feed_clk` 21.5, 27.0 and 32.5 ps against 62.05; clock slew 58.6 ps at TT (at most 60); run 28: `core_clk` 58.7 ps at SS, 16 over | run 29; run 28 |
-| power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload; mended RTL 40.10 mW | run 16; run 31 |
+| power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload; mended RTL 40.10 mW | run 16; run 32 |
 | power, top | each lane at its own run's power | 336.96 mW, of which the eight lanes count 320.7 mW (run 28: 336.8 mW) | run 29 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS (mended RTL, run 31: 0.677% VDD at a scan hop cell, 0.368% VSS); top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 29 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS (mended RTL, run 32: 0.677% VDD at a scan hop cell); top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 29 |
 | RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.0%, 375 nets; M5 C +3.5%; M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
-| stage margins | each stage within its recorded margin of the routed WNS before repair | **missed**, listed in `signoff/pending`: lane tree 37.3 ps against 35 and global route 23.4 ps against 15 (placement 47.4 against 60), from -20.7 ps routed; top tree 49.1 ps and global route 35.5 ps (placement 49.9), from -33.9 ps routed | run 31 |
+| stage margins | each stage within its recorded margin of the routed WNS before repair | **missed**, listed in `signoff/pending`: lane tree 37.3 ps against 35 and global route 23.4 ps against 15 (placement 47.4 against 60), from -20.7 ps routed (run 31); top placement 74.1 ps, tree 106.4 ps and global route 83.9 ps, from -73.1 ps routed (run 32; run 31: 49.9, 49.1 and 35.5 ps from -33.9 ps) | run 31; run 32, 8d72118 |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | RTL before the band mend: lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 30 checks passed; all nine own checks PASS. Mended RTL: **lane SIGNOFF FAIL**, 28 checks passed, electrical failed (14 scan-enable pins over 320 ps at FF, worst 332.8 ps); top not signed off, its flow ending at setup -10.1 ps and hold -2.3 ps | run 30, f8fe9ab; run 31, 80aa4ea |
+| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | RTL before the band mend: lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 30 checks passed; all nine own checks PASS. Mended RTL: lane SIGNOFF FAIL in run 31 (electrical, 14 scan-enable pins over 320 ps at FF, worst 332.8 ps), **lane SIGNOFF PASS** after the slew round, 29 checks passed, worst slew pin 316.5 ps at SS (run 32, not one uninterrupted `make` run: the stages to the swap round are run 31's); **top not signed off**: run 32's top was stopped after its swap round (setup +5.4 ps, hold -8.2 ps at SS) | run 30, f8fe9ab; run 31, 80aa4ea; run 32, e3ac1be and 8d72118 |
 
 ## Open work
 
-- The mended RTL is not signed off. Run 31's lane fails electrical on 14
-  scan-enable pins at FF (`u_heap_fall/level4_row[*]` SE and one clock
-  gate's SE, 324 to 333 ps against 320), on a net whose BUFx24 driver stands
-  at a corner of its 65 loads. `make lane-fix` now moves the driver of each
-  net over the limit to the centre of its loads and routes its nets again,
-  without adding a cell, so that the lane's views, and with them the top
-  built on them, can stay as they are (runs record 25). Its two trials on
-  a copy of the lane stopped the router with DRT-1231, and after the retry
-  the router took up every net again (18,545 markers in its first pass),
-  so the round is not yet usable.
-- Run 31's top misses setup and hold on the flow's own extraction after
-  its closure round: setup -10.1 ps at SS on the command router's contract
-  compare (`cmd_data[77]` and `[91]` into `held_lane[*]`), and hold -2.3 ps
-  at FF on five `u_cmd_router` endpoints where setup left no room for a
-  hold cell. The round's new wires took setup from +5.1 ps to -10.1 ps.
-  The top has no sign-off of the mended RTL, and `make handoff` has run on
-  the lane only. A whole `make -j2
-  signoff THREADS=8` from an empty build folder took 4 h 23 min in run 30;
-  on the machine of run 31 the lane alone took 2 h 30 min to its views.
+- The mended RTL is signed off at the lane only. Run 32's top stands in
+  run 31's build folder after its swap round, with 2 router markers (shorts
+  on M6 of `u_evt_broadcast/net16099`) and hold -8.2 ps at SS on one
+  endpoint; its closure round (`make top-final`), the top's sign-off, the
+  top's own checks, the flat-timing check and `make handoff` as a whole
+  have not run on the mended RTL. Its routed WNS before repair, -73.1 ps on
+  a reset path from `u_reset_sync/core_reset_n` into
+  `u_evt_broadcast/discard_count[8]`, is 39 ps worse than run 31's, and
+  global route overflowed 35 gcells in channel N against 7; the split port
+  trees along the north edge are the likely cause, not yet shown.
+- The top's port registers on the N0 port tap (`u_cmd_router/held_lane[*]`,
+  `u_evt_broadcast/held_lane[*]` and their neighbours) are clocked 50 to 55
+  ps after their clock's mean, at the edge of the port-skew limit (55.55
+  ps), and the paths into them need that lateness for setup: on run 31's
+  top, pulling a `u_cmd_router/held_lane` register in cost 20 to 26 ps of
+  setup. The closure round now moves a register only within its setup and
+  hold floors; on run 31's top that left the farthest register at 1.02 of
+  the limit after the route (trial 6, runs record 26). Placement now splits
+  the command and event ports' buffer trees at 60 um, whose longest nets
+  had carried 83 and 94 ps of extracted wire delay. On run 32's swap-round
+  extraction the `u_cmd_router/held_lane[*]` inputs have 28.2 to 44.9 ps of
+  setup at SS and `u_evt_broadcast/held_lane[*]` 34.2 to 72.8 ps (run 31:
+  about 5 ps), about what a move up one branch level costs; the closure
+  round has not yet run on it.
+- The lane's slew round needs about an hour a router run: the router
+  takes up every net's guide on the routed lane (995 markers in its first
+  pass for 2 moved drivers), and in run 32 it ran twice, since the first
+  run stopped with DRT-1231 on a pin far from the change and the round ran
+  again with that cell's nets stripped (`flow/access_retry.sh`).
 - Stage margins, judged against the routed WNS before repair: the tree
-  misses its 35 ps and global route its 15 ps at both levels in run 31
-  (listed in `signoff/pending`). The placement estimate reads the wire delay
+  misses its 35 ps and global route its 15 ps at the lane (run 31), and
+  all three stages miss at run 32's top (listed in `signoff/pending`). The placement estimate reads the wire delay
   of long nets on M2 and M3 about 2.7 times short of the extraction
   although the RC correlation passes on every layer (runs record 23); the
   cause of the rest of the gap has not been traced.
@@ -124,15 +139,13 @@ flow).
   gives sign-off's counts (probe, runs record 23); it is not in the flow.
 - Thin margins in run 30's sign-off: clock slew 58.6 ps at TT against 60,
   the worst slew pin 318.2 ps against 320, `core_clk` port skew 48.1 ps
-  against 55.55, setup +4.8 ps and hold +4.6 ps at SS. Run 31's lane has
-  clock slew 58.1 ps at TT and slew pins at 315.9 ps (TT) and 316.5 ps (SS).
-- The closure round's retry after a DRT-1231 stop has never run, and a
-  second round from the first stops with RSZ-0074 (runs record 22). The
-  lane's slew round showed that the error which the router raises holds
-  only the message's number, so the top's retry, which reads the pin from
-  that error and drops the name's escapes, cannot find the pin as written.
-  The lane's round reads the pin from the router's log instead.
-- Mutant survivors: run 31's lane sign-off caught 26 of 30 and 18 of 20,
+  against 55.55, setup +4.8 ps and hold +4.6 ps at SS. Run 32's lane has
+  clock slew 58.1 ps at TT and its worst slew pin at 316.5 ps at SS
+  (`u_heap_rise/_31230_/A`).
+- A second closure round from the first stops with RSZ-0074 (runs record
+  22), and `repair_timing` on the routed top stopped with the same error
+  when it was let rebuffer existing nets (runs record 26, trials 1 and 2).
+- Mutant survivors: the lane sign-offs of runs 31 and 32 caught 26 of 30 and 18 of 20,
   and run 30's top 29 of 30 and 17 of 20, within the bars. The six lane
   survivors fall on the same RTL lines as the survivors in the table under
   "Verification" (scrub, clear and queue logic), but each has not been
@@ -186,8 +199,8 @@ Other targets:
 |---|---|
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
 | `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires |
-| `make lane-fix` | slew round on the lane after its swap round: the driver of each net with a pin over the slew limit moved to the centre of its loads, no cell added, and its nets routed again; `lane-final` starts from it |
-| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch), hold cells, slew buffers on an estimate with the extracted wire's resistance and sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets; `top-final` starts from it |
+| `make lane-fix` | slew round on the lane after its swap round: the driver of each net with a pin over the slew limit moved to the centre of its loads, no cell added, and its nets routed again; on DRT-1231 the round runs again with that pin's cell's nets stripped, up to three runs (`flow/access_retry.sh`); `lane-final` starts from it |
+| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch while setup and hold keep their floors), hold cells on each endpoint's hold path ahead of any join with a longer setup path, slew buffers on an estimate with the extracted wire's resistance and sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets, with the same retry on DRT-1231; `top-final` starts from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | top stages in `build/sts_top/` |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of every chain of a level, on its final netlist |
@@ -226,8 +239,12 @@ HANDOFF PASS at 66ca0a0, before the reference check. On run 31's lane at
 63b2469 both SDC files passed the reference check
 (`u_release/entry[139]$_DFF_P_/CLK` in function mode at SS, where one
 session with all three corners named `entry[152]`), and
-`make handoff-reference-faults` failed as it must; the top's views of the
-mended RTL have not been written.
+`make handoff-reference-faults` failed as it must. On run 32's signed-off
+lane both SDC files passed it with the registers nearest the mean at SS,
+`u_heap_rise/gen_level1[2].slot_value[1]$_DFF_P_/CLK` in function mode and
+`u_ingress/g_side[0].u_side.scrub_handle[4]$_DFFE_PP_/CLK` in shift mode
+(lane files only, at 8d72118); the top's views of the mended RTL have not been
+written, so `make handoff` as a whole has not run on it.
 
 | view | lane (`sts_lane`) | top (`sts_top`) | rests on |
 |---|---|---|---|
@@ -291,7 +308,7 @@ caught 26 of 30 and 18 of 20; their survivors have not been read.
 | generation clear counter | counter not reset | the clear continues through reset and covers every row |
 | heap clear end | clear stops at row 247 | the 64-row memories are cleared several times over |
 
-The project's own checks beside the sign-off command are below. Each passed again, with the same figures, as part of run 30's `make -j2 signoff` at f8fe9ab (runs record 24), on the RTL before the band mend. Run 31 was stopped before its own checks:
+The project's own checks beside the sign-off command are below. Each passed again, with the same figures, as part of run 30's `make -j2 signoff` at f8fe9ab (runs record 24), on the RTL before the band mend. Run 31 was stopped before its own checks. On run 32's signed-off lane the four lane checks ran at 8d72118 (`make lane-scan-shift lane-reset-xcheck lane-rc-correlation lane-stage-margins`): scan shift PASS on 4 chains of 1,829, 1,829, 1,829 and 1,828 flops, reset PASS, RC correlation PASS (M2 to M6, C within -2.7% to +3.9%), stage margins OPEN on the listed misses. The top's and the flat checks have not run on the mended RTL:
 
 | check | result | run |
 |---|---|---|
@@ -300,5 +317,5 @@ The project's own checks beside the sign-off command are below. Each passed agai
 | four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 29 |
 | flat timing | PASS in both modes at both corners with the SDC of 1dea219: slow func setup +4.8 ps, hold +4.6 ps; fast func hold +7.7 ps; slow shift hold +24.8 ps, fast shift hold +7.7 ps. With the SDC that built run 29 it failed at slow func (setup -9.8 ps, `cmd_data[87]` into `u_cmd_router/held_lane[6]`): the flat session took a lane register as the port reference, about 95 ps after the top's mean (runs record 23). Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 29 (at 436c632, then with its own `FLAT_DIR` at 1dea219) |
 | RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
-| stage margins | against the routed WNS before repair: lane OPEN (tree 37.3 ps against 35, global route 23.4 against 15, both listed in `signoff/pending`); top OPEN (tree 49.1 ps, global route 35.5 ps, listed). Against the final WNS, which the check read before, both levels passed in run 30 | `scripts/stage_margins.py` on copies of run 31's summaries, with the pending rows of this commit |
+| stage margins | against the routed WNS before repair: lane OPEN (tree 37.3 ps against 35, global route 23.4 against 15, both listed in `signoff/pending`); top OPEN (placement 74.1 ps, tree 106.4 ps, global route 83.9 ps, all listed). Against the final WNS, which the check read before, both levels passed in run 30 | `make lane-stage-margins` on run 32's lane; `scripts/stage_margins.py` on run 32's top summaries, with the pending rows of this commit |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 30 (f8fe9ab); 6669887 |
