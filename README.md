@@ -176,7 +176,9 @@ build folder and an empty `HOME` passed in 1,125 s on this machine while
 `make own-check-faults` shared it; an idle machine here has not been
 timed. At 554611b, `make ci THREADS=4` from an empty build folder and an
 empty `HOME` passed in about 38 minutes on the slower machine of run 31,
-beside that run.
+beside that run. At 67bdc16, `make ci THREADS=8` from an empty build
+folder and an empty `HOME` passed in 1,658 s on that machine with nothing
+else running.
 
 The whole rebuild and sign-off of both levels is:
 
