@@ -641,7 +641,7 @@ The lane takes every command presented with ``cmd_valid`` high, so that the
 top can give commands and events one fixed latency. Each side has an
 eight-entry command queue. ``cmd_ready`` is high while each queue has at least
 four free entries, and stays low after reset until the lane has cleared its
-memories: it is first high at the 257th ``core_clk`` edge at which
+memories: it is first high at the 258th ``core_clk`` edge at which
 ``core_rst_n`` is high. A sender may present a command in cycle c only if
 ``cmd_ready`` was high in cycle c - 3. A command that finds its queue full
 is lost and sets bit 0 of ``L10``. Commands with op 0 or 3 are ignored and
