@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_database 6_fix.odb
+load_database 6_mend.odb
 read_lane_views
 
 # ----------------------------------------------------------------------------

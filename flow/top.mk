@@ -36,7 +36,7 @@ TOP_TREE_INPUTS = flow/load.tcl $(TOP_SETTINGS) $(TECH_DIR)/tech.tcl $(TECH_DIR)
                   $(TOP_SDC_FILES) /opt/signoff/sdc.tcl $(TOP_VIEWS)
 
 .PHONY: lane-views top-synth top-floorplan top-place top-channels top-cts top-groute \
-        top-route top-eco top-fix top-final
+        top-route top-eco top-fix top-mend top-final
 
 lane-views:    $(LANE_LEF) $(LANE_VIEWS)/sts_lane_SS.lib $(LANE_VIEWS)/sts_lane_TT.lib \
                $(LANE_VIEWS)/sts_lane_FF.lib
@@ -49,6 +49,7 @@ top-groute:    $(TOP_DIR)/5_groute.odb
 top-route:     $(TOP_DIR)/6_route.odb
 top-eco:       $(TOP_DIR)/6_eco.odb
 top-fix:       $(TOP_DIR)/6_fix.odb
+top-mend:      $(TOP_DIR)/6_mend.odb
 top-final:     $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 
 # ----------------------------------------------------------------------------
@@ -211,13 +212,25 @@ $(TOP_DIR)/6_fix.odb: $(TOP_DIR)/6_fix.hash
 	$(TOP_TREE_ENV) FIX_ROUND=1 sh flow/access_retry.sh $(TOP_DIR)/6_fix.log $(TOP_DIR)/fix_access.txt 3 \
 	  $(OPENROAD) flow/sts_top_fix.tcl
 
+# Last mends on the closure round's database, with no new cell: threshold
+# swaps for pins over the slew limit, and the router's last markers routed
+# again around a blockage (sts_top_mend.tcl).
+
+$(TOP_DIR)/6_mend.hash: FORCE $(TOP_DIR)/6_fix.odb $(TOP_VIEWS)
+	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS)" flow/sts_top_mend.tcl flow/port_skew.tcl flow/repair.tcl \
+	  flow/access_retry.sh $(TOP_TREE_INPUTS) $(TOP_DIR)/6_fix.odb $(TOP_DIR)/fix.spef $(TOP_DIR)/fix_drc.rpt
+
+$(TOP_DIR)/6_mend.odb: $(TOP_DIR)/6_mend.hash
+	$(TOP_TREE_ENV) sh flow/access_retry.sh $(TOP_DIR)/6_mend.log $(TOP_DIR)/mend_access.txt 3 \
+	  $(OPENROAD) flow/sts_top_mend.tcl
+
 # ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_fix.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/6_mend.odb $(TOP_VIEWS) $(TOP_LANE_GDS)
 	@$(STAMP) $@ "$(THREADS) $(TOP_CORNERS) $(TOP_LANE_GDS)" flow/sts_top_final.tcl flow/image.tcl \
-	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_fix.odb
+	  $(TOP_TREE_INPUTS) $(TOP_LANE_GDS) $(TOP_DIR)/6_mend.odb
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.hash
 	$(TOP_TREE_ENV) LANE_GDS="$(TOP_LANE_GDS)" $(OPENROAD) flow/sts_top_final.tcl \

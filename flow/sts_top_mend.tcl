@@ -1,0 +1,266 @@
+# ----------------------------------------------------------------------------
+# sts_top_mend.tcl : last mends on the closure round's routed top
+# ----------------------------------------------------------------------------
+
+# The closure round (sts_top_fix.tcl) can leave what its own repairs do not
+# reach, and a second round from the first stops with RSZ-0074. This stage
+# adds no cell, on the closure round's extraction:
+#
+# * a net with a pin over the slew limit has its driver moved to a faster
+#   threshold flavour, which keeps every wire, where that brings the pin
+#   under the limit without taking setup or hold below their floors;
+# * each router marker that the round left gets a routing blockage on its
+#   layer over its box, widened by mend(marker_halo), and the nets that it
+#   names are routed again from a new global route. The blockages are
+#   removed before the database is saved.
+#
+# Run 32's round left one pin over the limit (place14319/A, 320.9 ps at SS)
+# and two M6 shorts of u_evt_broadcast/net16099, which came down from M7 at
+# the east edge of u_lane0 through a VSS pin of the lane, in the strip
+# between the lane's obstructions (188.123 um wide) and its outline (188.514
+# um). The round had stripped and routed that net again from the same global
+# route, and the router met the same place in each of its 62 passes.
+# With nothing to mend the stage saves the database as it came.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# A swapped driver must bring its pins mend(slew_margin) ps under the limit
+set mend(slew_margin)  2.0
+# Blockage around each marker box, in um on each side: one M6 track pitch
+# (0.08 um) would let the router come down beside the same pin shape
+set mend(marker_halo)  0.5
+
+load_database 6_fix.odb
+read_lane_views
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc read_fix_parasitics {} {
+  global corners result_dir
+  foreach corner $corners {
+    read_spef -corner $corner [file join $result_dir fix.spef]
+  }
+}
+
+set ::clock_tree_built 1
+load_constraints
+read_fix_parasitics
+read_sdc $::env(SDC_FILE)
+read_fix_parasitics
+report_summary mend_before
+
+# Both modes at once, as in the closure round
+unset_case_analysis [get_ports $design(scan_enable)]
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
+set setup_floor  [expr {min($setup_before, $route(setup_margin))}]
+set hold_floor   [expr {min($hold_before, 0.0)}]
+
+# ----------------------------------------------------------------------------
+# Slew by threshold flavour
+# ----------------------------------------------------------------------------
+
+# The driver of the net of a pin (the pin itself if it is an output)
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach other [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return $other
+  }
+  return ""
+}
+
+# The limit of a pin, as the violator report of slew_misses gives it
+proc slew_limit {file_name pin_name} {
+  global result_dir
+  set channel [open [file join $result_dir $file_name] r]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin limit]
+        && $pin eq $pin_name} {
+      return $limit
+    }
+  }
+  error "mend: no limit of $pin_name in $file_name"
+}
+
+set slew_before [slew_misses mend_slew_before.txt]
+set swaps {}
+set slew_left {}
+dict for {pin_name slew} $slew_before {
+  set pin [get_pins -quiet $pin_name]
+  set driver_pin [expr {$pin eq "" ? "" : [net_driver $pin]}]
+  if {$driver_pin eq "" || [get_cells -quiet -of_objects $driver_pin] eq ""} {
+    puts "mend: $pin_name has no driving cell, left"
+    lappend slew_left $pin_name
+    continue
+  }
+  set driver   [get_cells -of_objects $driver_pin]
+  if {[lsearch -exact -index 0 $swaps [get_full_name $driver]] >= 0} {
+    continue
+  }
+  set limit    [slew_limit mend_slew_before.txt $pin_name]
+  set original [get_property $driver ref_name]
+  set loads    [lmap load [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction==input"] {
+    get_full_name $load
+  }]
+  set kept 0
+  foreach flavour {L SL} {
+    if {![regsub {_ASAP7_75t_(R|L|SL)$} $original _ASAP7_75t_$flavour twin] || $twin eq $original
+        || ($flavour eq "L" && [string match *_SL $original])} {
+      continue
+    }
+    set twin_cell [lindex [get_lib_cells -quiet */$twin] 0]
+    if {$twin_cell eq ""} {
+      continue
+    }
+    replace_cell $driver $twin_cell
+    # Every load of the net within the margin, judged at the limit less it
+    set_max_transition [expr {$limit - $mend(slew_margin)}] [current_design]
+    set tight [slew_misses mend_slew_trial.txt]
+    set_max_transition $limit [current_design]
+    set net_ok 1
+    foreach load $loads {
+      if {[dict exists $tight $load]} {
+        set net_ok 0
+      }
+    }
+    # and no pin elsewhere newly over the limit
+    set misses [slew_misses mend_slew_trial.txt]
+    set new_misses [lmap name [dict keys $misses] {expr {[dict exists $slew_before $name] ? [continue] : $name}}]
+    puts [format "mend: %s %s to %s: %s %.1f to %.1f ps, setup %.1f ps, hold %.1f ps, %d new pins over the limit" \
+      [get_full_name $driver] $original $twin $pin_name $slew [pin_slew_ps $pin] \
+      [worst_slack -max] [worst_slack -min] [llength $new_misses]]
+    if {$net_ok && [llength $new_misses] == 0
+        && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+      lappend swaps [list [get_full_name $driver] $original $twin]
+      set kept 1
+      break
+    }
+    replace_cell $driver [lindex [get_lib_cells */$original] 0]
+  }
+  if {!$kept} {
+    puts "mend: $pin_name left over the limit: no faster flavour of $original brings it under"
+    lappend slew_left $pin_name
+  }
+}
+puts "mend: [dict size $slew_before] pins over the slew limit, [llength $swaps] drivers swapped, [llength $slew_left] left"
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+# {layer x1 y1 x2 y2 nets} of each marker of a detailed-route report
+proc read_markers {path} {
+  if {![file exists $path]} {
+    error "mend: no marker report $path"
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $layer $x1 $y1 $x2 $y2 $nets]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(cat|comment):} $line]} {
+      error "mend: unread line in $path: $line"
+    }
+  }
+  return $markers
+}
+
+set markers  [read_markers [file join $result_dir fix_drc.rpt]]
+set touched  [dict create]
+set blockages {}
+foreach marker $markers {
+  lassign $marker layer_name x1 y1 x2 y2 names
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "mend: marker report names $name, which is no net"
+    }
+    if {![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+  set layer [[$block getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "mend: marker on unknown layer $layer_name"
+  }
+  set box [lmap {value sign} [list $x1 -1 $y1 -1 $x2 1 $y2 1] {
+    expr {round(($value + $sign * $mend(marker_halo)) * $dbu)}
+  }]
+  lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+  puts "mend: blockage on $layer_name over [lmap v $box {expr {$v / double($dbu)}}] for [join $names {, }]"
+}
+puts "mend: [llength $markers] markers, [dict size $touched] nets to route again"
+
+set attempts  0
+set drc_count 0
+set access_file [file join $result_dir mend_access.txt]
+if {[dict size $touched] > 0} {
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
+  foreach net [access_nets $access_file] {
+    dict set touched [$net getName] $net
+  }
+  strip_wires [dict values $touched]
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
+    -clock $tech(layer,clock_min)-$tech(layer,max,$top)
+  route_round [file join $result_dir mend_drc.rpt] $access_file \
+    [list -droute_end_iter $route(end_iteration)]
+  set attempts  [expr {1 + [llength [access_cell_names $access_file]]}]
+  set drc_count [detailed_route_num_drvs]
+} else {
+  close [open [file join $result_dir mend_drc.rpt] w]
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+set_case_analysis 0 [get_ports $design(scan_enable)]
+global_connect
+save_database 6_mend.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set channel [open [file join $result_dir mend_changes.txt] w]
+puts $channel "# drivers that the mend stage moved to another flavour (name, master before, master after)"
+foreach swap $swaps {
+  puts $channel [format "%-64s %-26s %s" {*}$swap]
+}
+close $channel
+
+load_routed_constraints mend.spef
+unset_case_analysis [get_ports $design(scan_enable)]
+set slew_after [slew_misses mend_slew_after.txt]
+set hold_after [worst_slack -min]
+set_case_analysis 0 [get_ports $design(scan_enable)]
+puts [format "mend: slew pins %d to %d, %d drivers swapped; markers %d to %d in %d router runs, %d nets routed again; setup %.1f to %.1f ps, hold %.1f to %.1f ps (scan_en free)" \
+  [dict size $slew_before] [dict size $slew_after] [llength $swaps] [llength $markers] $drc_count $attempts \
+  [dict size $touched] $setup_before [worst_slack -max] $hold_before $hold_after]
+report_setup mend_timing.txt
+report_summary mend [list slew_pins_before [dict size $slew_before] slew_pins_after [dict size $slew_after] \
+  flavour_swaps [llength $swaps] markers_before [llength $markers] nets_rerouted [dict size $touched] \
+  router_runs $attempts drc_count $drc_count]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [file join $result_dir mend_electrical.txt]
