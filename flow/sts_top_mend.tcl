@@ -4,11 +4,12 @@
 
 # The closure round (sts_top_fix.tcl) can leave what its own repairs do not
 # reach, and a second round from the first stops with RSZ-0074. This stage
-# adds no cell, on the closure round's extraction:
+# works on the closure round's extraction:
 #
 # * a net with a pin over the slew limit has its driver moved to a faster
 #   threshold flavour, which keeps every wire, where that brings the pin
-#   under the limit without taking setup or hold below their floors;
+#   under the limit without taking setup or hold below their floors, and
+#   a pin whose driver has no such flavour gets a buffer halfway along;
 # * each router marker that the round left gets a routing blockage on its
 #   layer over its box, widened by mend(marker_halo), and the nets that it
 #   names are routed again from a new global route. The blockages are
@@ -35,6 +36,10 @@ set mend(slew_margin)  2.0
 # Blockage around each marker box, in um on each side: one M6 track pitch
 # (0.08 um) would let the router come down beside the same pin shape
 set mend(marker_halo)  0.5
+# A pin whose driver has no faster flavour gets a buffer on its net, where
+# its setup slack keeps mend(buffer_room) ps above the floor
+set mend(slew_buffer)  BUFx4f_ASAP7_75t_L
+set mend(buffer_room)  30
 
 load_database 6_fix.odb
 read_lane_views
@@ -212,15 +217,104 @@ foreach marker $markers {
 }
 puts "mend: [llength $markers] markers, [dict size $touched] nets to route again"
 
+# The point of a pin, in dbu
+proc pin_point {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "mend: no shape of [get_full_name $pin]"
+  }
+  return [list $x $y]
+}
+
 set attempts  0
 set drc_count 0
+set buffers   0
 set access_file [file join $result_dir mend_access.txt]
-if {[dict size $touched] > 0} {
+if {[llength $slew_left] + [dict size $touched] > 0} {
+  # As in the closure round: new cells are legalised as they are made, on a
+  # legaliser grid that a pass with every cell locked builds
   global_route -start_incremental -congestion_iterations 5 -allow_congestion
+  set held_cells [lock_placed_cells]
+  detailed_placement
+  foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+  }
+  est::set_parasitics_src global_routing
+
+  # --------------------------------------------------------------------------
+  # Slew that no flavour mends: a buffer halfway along the net
+  # --------------------------------------------------------------------------
+
+  # A pin whose driver has no faster flavour (a lane's output) gets a buffer
+  # in front of it, halfway between the driver's pin and its own, where its
+  # setup slack has room for one. Run 32's place14319/A hung on 150 um of
+  # wire from u_lane0's cfg_out_data[5] along the north edge.
+  set master [lindex [get_lib_cells */$mend(slew_buffer)] 0]
+  if {$master eq ""} {
+    error "mend: no library cell $mend(slew_buffer)"
+  }
+  set new_cells {}
+  foreach pin_name $slew_left {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      puts "mend: $pin_name is no cell input, left"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $setup_floor + $mend(buffer_room)} {
+      puts [format "mend: %s left, %.1f ps of setup has no room for a buffer" $pin_name $setup]
+      continue
+    }
+    set driver_pin [net_driver $pin]
+    lassign [pin_point $driver_pin] x1 y1
+    lassign [pin_point $pin] x2 y2
+    set location [list [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]] \
+                       [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]]]
+    set name mend_slew$buffers
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location $location -buffer_name $name -net_name mend_slew_net$buffers
+    lappend new_cells [$block findInst $name]
+    incr buffers
+    puts [format "mend: %s buffered by %s at %s, setup %.1f ps before" $pin_name $name $location $setup]
+  }
+
+  # Only the new cells move, with a site free on each side
+  if {[llength $new_cells] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] \
+      -left 1 -right 1
+    detailed_placement -max_displacement {50 10}
+    check_placement -verbose
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $new_cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts [format "mend: setup %.1f ps, hold %.1f ps with %d buffers (new nets on their global route)" \
+    [worst_slack -max] [worst_slack -min] $buffers]
+
+  # --------------------------------------------------------------------------
+  # Routing
+  # --------------------------------------------------------------------------
+
   foreach net [access_nets $access_file] {
     dict set touched [$net getName] $net
   }
   strip_wires [dict values $touched]
+  puts "mend: [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
@@ -244,9 +338,12 @@ save_database 6_mend.odb
 # ----------------------------------------------------------------------------
 
 set channel [open [file join $result_dir mend_changes.txt] w]
-puts $channel "# drivers that the mend stage moved to another flavour (name, master before, master after)"
+puts $channel "# cells that the mend stage swapped or added (name, master before, master after)"
 foreach swap $swaps {
   puts $channel [format "%-64s %-26s %s" {*}$swap]
+}
+for {set index 0} {$index < $buffers} {incr index} {
+  puts $channel [format "%-64s %-26s %s" mend_slew$index - $mend(slew_buffer)]
 }
 close $channel
 
@@ -255,12 +352,12 @@ unset_case_analysis [get_ports $design(scan_enable)]
 set slew_after [slew_misses mend_slew_after.txt]
 set hold_after [worst_slack -min]
 set_case_analysis 0 [get_ports $design(scan_enable)]
-puts [format "mend: slew pins %d to %d, %d drivers swapped; markers %d to %d in %d router runs, %d nets routed again; setup %.1f to %.1f ps, hold %.1f to %.1f ps (scan_en free)" \
-  [dict size $slew_before] [dict size $slew_after] [llength $swaps] [llength $markers] $drc_count $attempts \
+puts [format "mend: slew pins %d to %d, %d drivers swapped, %d buffers; markers %d to %d in %d router runs, %d nets routed again; setup %.1f to %.1f ps, hold %.1f to %.1f ps (scan_en free)" \
+  [dict size $slew_before] [dict size $slew_after] [llength $swaps] $buffers [llength $markers] $drc_count $attempts \
   [dict size $touched] $setup_before [worst_slack -max] $hold_before $hold_after]
 report_setup mend_timing.txt
 report_summary mend [list slew_pins_before [dict size $slew_before] slew_pins_after [dict size $slew_after] \
-  flavour_swaps [llength $swaps] markers_before [llength $markers] nets_rerouted [dict size $touched] \
+  flavour_swaps [llength $swaps] slew_buffers $buffers markers_before [llength $markers] nets_rerouted [dict size $touched] \
   router_runs $attempts drc_count $drc_count]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $result_dir mend_electrical.txt]
