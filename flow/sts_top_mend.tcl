@@ -229,6 +229,7 @@ proc pin_point {pin} {
 set attempts  0
 set drc_count 0
 set buffers   0
+set buffer_cells {}
 set access_file [file join $result_dir mend_access.txt]
 if {[llength $slew_left] + [dict size $touched] > 0} {
   # As in the closure round: new cells are legalised as they are made, on a
@@ -273,9 +274,16 @@ if {[llength $slew_left] + [dict size $touched] > 0} {
     set name mend_slew$buffers
     insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
       -location $location -buffer_name $name -net_name mend_slew_net$buffers
-    lappend new_cells [$block findInst $name]
+    # insert_buffer appends a number to the name: the new cell is the one
+    # that now drives the pin
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [net_driver $pin]]]
+    if {![string match ${name}* [$inst getName]]} {
+      error "mend: $pin_name is driven by [$inst getName] after the buffer went in"
+    }
+    lappend new_cells $inst
+    lappend buffer_cells [list [$inst getName] [[$inst getMaster] getName]]
     incr buffers
-    puts [format "mend: %s buffered by %s at %s, setup %.1f ps before" $pin_name $name $location $setup]
+    puts [format "mend: %s buffered by %s at %s, setup %.1f ps before" $pin_name [$inst getName] $location $setup]
   }
 
   # Only the new cells move, with a site free on each side
@@ -342,8 +350,8 @@ puts $channel "# cells that the mend stage swapped or added (name, master before
 foreach swap $swaps {
   puts $channel [format "%-64s %-26s %s" {*}$swap]
 }
-for {set index 0} {$index < $buffers} {incr index} {
-  puts $channel [format "%-64s %-26s %s" mend_slew$index - $mend(slew_buffer)]
+foreach cell $buffer_cells {
+  puts $channel [format "%-64s %-26s %s" [lindex $cell 0] - [lindex $cell 1]]
 }
 close $channel
 
