@@ -12,15 +12,19 @@
 #   a pin whose driver has no such flavour gets a buffer halfway along;
 # * each router marker that the round left gets a routing blockage on its
 #   layer over its box, widened by mend(marker_halo), and the nets that it
-#   names are routed again from a new global route. The blockages are
-#   removed before the database is saved.
+#   names are made anew, so that the global router routes them again before
+#   the detailed router does. The blockages are removed before the database
+#   is saved.
 #
-# Run 32's round left one pin over the limit (place14319/A, 320.9 ps at SS)
-# and two M6 shorts of u_evt_broadcast/net16099, which came down from M7 at
-# the east edge of u_lane0 through a VSS pin of the lane, in the strip
-# between the lane's obstructions (188.123 um wide) and its outline (188.514
-# um). The round had stripped and routed that net again from the same global
-# route, and the router met the same place in each of its 62 passes.
+# Run 32's round left one pin over the limit (place14319/A, 320.9 ps at SS,
+# driven by u_lane0's cfg_out_data[5] over 150 um) and two M6 shorts of
+# u_evt_broadcast/net16099. Its global route ran down M7 in the gcell column
+# over u_lane0's east edge and stepped over to the channel on M6, where the
+# lane's obstructions and VSS pins leave no track, and every router run met
+# the same place: the round strips a marker net's wires, but the global
+# route of a new session keeps the guides of a net that it did not make or
+# change. Made anew, the net ran on M4 and M3 along the channel's edge
+# (trial on the round's database).
 # With nothing to mend the stage saves the database as it came.
 
 source [file join [file dirname [info script]] load.tcl]
@@ -193,6 +197,7 @@ proc read_markers {path} {
 
 set markers  [read_markers [file join $result_dir fix_drc.rpt]]
 set touched  [dict create]
+set marker_names {}
 set blockages {}
 foreach marker $markers {
   lassign $marker layer_name x1 y1 x2 y2 names
@@ -203,6 +208,9 @@ foreach marker $markers {
     }
     if {![$net isSpecial]} {
       dict set touched $name $net
+      if {$name ni $marker_names} {
+        lappend marker_names $name
+      }
     }
   }
   set layer [[$block getTech] findLayer $layer_name]
@@ -216,6 +224,36 @@ foreach marker $markers {
   puts "mend: blockage on $layer_name over [lmap v $box {expr {$v / double($dbu)}}] for [join $names {, }]"
 }
 puts "mend: [llength $markers] markers, [dict size $touched] nets to route again"
+
+# Destroys a signal net and makes it again with the same name, rule and
+# pins; returns the new net
+proc renew_net {net} {
+  set block [ord::get_db_block]
+  set name  [$net getName]
+  set rule  [$net getNonDefaultRule]
+  set type  [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  return $net
+}
 
 # The point of a pin, in dbu
 proc pin_point {pin} {
@@ -322,7 +360,17 @@ if {[llength $slew_left] + [dict size $touched] > 0} {
     dict set touched [$net getName] $net
   }
   strip_wires [dict values $touched]
-  puts "mend: [dict size $touched] nets to route again"
+  # A marker net is made anew, so that the global router routes it again:
+  # the incremental global route of a new session knows only nets made or
+  # changed in it, and a net whose wires were only stripped keeps its old
+  # guides (trial on run 32's closure round: "rerouting 0 nets", and the
+  # old guide ran net16099 down M7 over u_lane0's edge and into the lane on
+  # M6, which the closure round and this stage's first run routed again
+  # into the same lane obstructions)
+  foreach name $marker_names {
+    dict set touched $name [renew_net [dict get $touched $name]]
+  }
+  puts "mend: [dict size $touched] nets to route again, [llength $marker_names] of them made anew"
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
