@@ -641,8 +641,13 @@ Run 31's lane, which run 32 keeps up to its swap round, reads +26.7, +16.6
 and +2.7 ps at the three stages against -20.7 ps routed, so the tree and
 global route miss their margins. Run 32's top reads +1.0, +33.3 and +10.8
 ps against -73.1 ps routed, on a reset path from ``u_reset_sync`` into
-``u_evt_broadcast``, so every stage misses (why that path lost so much has
-not been traced); run 31's top read gaps of
-49.9, 49.1 and 35.5 ps. The fitted per-layer estimate leaves out via resistance on nets with
+``u_evt_broadcast``, so every stage misses; run 31's top read gaps of
+49.9, 49.1 and 35.5 ps. On that path the core reset's buffer tree has two
+long wires, from ``wire16125`` to ``place13205`` and from ``wire16104`` to
+``u_evt_broadcast/_2575_``, which global route read at 63.5 and 54.2 ps
+with 192 and 164 ps of slew at their ends and the extraction at 83.2 and
+82.1 ps with 251 and 248 ps, and the path from the reset register's clock
+pin to the output of ``_2575_`` took 90 ps longer routed than at global
+route (runs record 27). The fitted per-layer estimate leaves out via resistance on nets with
 many pins (runs record 13), and the placement estimate reads long M2 and M3
 nets about 2.7 times short of extraction (runs record 23).

@@ -12,9 +12,10 @@
 #   a pin whose driver has no such flavour gets a buffer halfway along;
 # * each router marker that the round left gets a routing blockage on its
 #   layer over its box, widened by mend(marker_halo), and the nets that it
-#   names are made anew, so that the global router routes them again before
-#   the detailed router does. The blockages are removed before the database
-#   is saved.
+#   names are made anew, so that the global router routes them again, with
+#   their new guides widened by mend(guide_widening) gcells before the
+#   detailed router takes them. The blockages are removed before the
+#   database is saved.
 #
 # Run 32's round left one pin over the limit (place14319/A, 320.9 ps at SS,
 # driven by u_lane0's cfg_out_data[5] over 150 um) and two M6 shorts of
@@ -23,8 +24,10 @@
 # lane's obstructions and VSS pins leave no track, and every router run met
 # the same place: the round strips a marker net's wires, but the global
 # route of a new session keeps the guides of a net that it did not make or
-# change. Made anew, the net ran on M4 and M3 along the channel's edge
-# (trial on the round's database).
+# change. Made anew, the net got a guide down M3 in the gcell column at
+# the lane's edge (trial on the round's database), and the router took it
+# down M5 in the 0.3 um strip that the top's lane blockages leave open on
+# M1 to M5 and up to M7 inside the M6 blockage (1 marker).
 # With nothing to mend the stage saves the database as it came.
 
 source [file join [file dirname [info script]] load.tcl]
@@ -40,6 +43,11 @@ set mend(slew_margin)  2.0
 # Blockage around each marker box, in um on each side: one M6 track pitch
 # (0.08 um) would let the router come down beside the same pin shape
 set mend(marker_halo)  0.5
+# A marker net's new guides are widened by this many gcells: the global
+# route of net16099 made anew ran it down the gcell column over u_lane0's
+# east edge, where the top's lane blockages leave M1 to M5 a 0.3 um strip
+# and M6 nothing, and the router ran it up to M7 there (1 marker, M6)
+set mend(guide_widening) 1
 # A pin whose driver has no faster flavour gets a buffer on its net, where
 # its setup slack keeps mend(buffer_room) ps above the floor
 set mend(slew_buffer)  BUFx4f_ASAP7_75t_L
@@ -255,6 +263,36 @@ proc renew_net {net} {
   return $net
 }
 
+# Widens each guide of a net by `cells` gcells on every side, within the
+# die, so that the router may take tracks beside a gcell that the lanes'
+# blockages leave almost without any
+proc widen_guides {net cells} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set step  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set reach [expr {$cells * $step}]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+      [$guide isConnectedToTerm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $guides] == 0} {
+    error "mend: [$net getName] has no guide after the global route"
+  }
+  $net clearGuides
+  foreach entry $guides {
+    lassign $entry layer via_layer congested to_term x1 y1 x2 y2
+    set rect [odb::Rect]
+    $rect init [expr {max($x1 - $reach, [$die xMin])}] [expr {max($y1 - $reach, [$die yMin])}] \
+               [expr {min($x2 + $reach, [$die xMax])}] [expr {min($y2 + $reach, [$die yMax])}]
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $guide setIsConnectedToTerm $to_term
+  }
+  puts "mend: [llength $guides] guides of [$net getName] widened by $cells gcells ([ord::dbu_to_microns $reach] um)"
+}
+
 # The point of a pin, in dbu
 proc pin_point {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -372,6 +410,9 @@ if {[llength $slew_left] + [dict size $touched] > 0} {
   }
   puts "mend: [dict size $touched] nets to route again, [llength $marker_names] of them made anew"
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  foreach name $marker_names {
+    widen_guides [dict get $touched $name] $mend(guide_widening)
+  }
   set_routing_layers -signal $tech(layer,min)-$tech(layer,max,$top) \
     -clock $tech(layer,clock_min)-$tech(layer,max,$top)
   route_round [file join $result_dir mend_drc.rpt] $access_file \
