@@ -1105,3 +1105,58 @@ this folder.
      - 2 (router)
      - 4,736.3
      - 33,249
+   * - top
+     - ``make top-final THREADS=8`` on run 32's swap round (run 33)
+     - bc41d9d
+     - closure round: 2 hold cells, 32 slew buffers, 1 tree cell swapped, 53 nets routed again in 63 passes; 2 markers (M6 shorts of ``u_evt_broadcast/net16099``), 1 slew pin (``place14319/A``, 320.9 ps) (runs record 27)
+     - +4.7
+     - 0
+     - +8.7 / +6.6
+     - \-
+     - 2 (router)
+     - 4,742.4
+     - 33,283
+   * - top
+     - ``make top-mend THREADS=8`` (run 33, mend run 2)
+     - 7f8aa02
+     - mend stage: 1 buffer halfway along ``cfg_data[31:16][21]``, marker net stripped and routed again under a blockage; slew pins 1 to 0, markers 2 to 5 (runs record 27)
+     - +4.7
+     - 0
+     - +8.7 / +6.6
+     - \-
+     - 5 (router)
+     - 4,742.5
+     - 33,284
+   * - top
+     - ``make top-mend THREADS=8`` (run 33, mend run 3)
+     - ec7565a
+     - mend stage: marker net made anew; 1 marker (M6, at y = 286.8 um on ``u_lane0``'s east edge) after 64 passes (runs record 27)
+     - +4.9
+     - 0
+     - +8.7 / +6.6
+     - \-
+     - 1 (router)
+     - 4,742.5
+     - 33,284
+   * - top
+     - ``make top-mend THREADS=8`` (run 33, mend run 4), then ``make top-final THREADS=8``
+     - 00329b5
+     - mend stage: marker net made anew, its guides widened by one gcell; slew pins 1 to 0, markers 2 to 0 in 4 passes; final (runs record 27)
+     - +4.8
+     - 0
+     - +8.7 / +6.6
+     - \-
+     - 0 (router)
+     - 4,742.5
+     - 33,284
+   * - top
+     - ``make -j2 signoff THREADS=8`` and ``make handoff THREADS=8`` on the same build (run 33)
+     - 00329b5
+     - sign-off: SIGNOFF PASS sts_lane (29 passed) and sts_top (30 passed); own checks PASS, stage margins OPEN; HANDOFF PASS (runs record 27)
+     - +4.8
+     - 0
+     - +8.7 / +6.6
+     - \-
+     - 0 (router)
+     - 4,742.5
+     - 33,284

@@ -13,27 +13,24 @@ ASAP7 at a 900 MHz core clock with the project's own Yosys and OpenROAD flow.
 
 The routed lane above is drawn by `flow/image.py` from run 32's database
 (the mended RTL after its slew round), and the top
-(`doc/images/sts_top_final.png`, with its placement in
-`doc/images/sts_top_place.png`) from run 30's, which equals runs 27 and 29
-byte for byte: macros in grey, standard cells coloured by unit, fill left
-out.
+(`doc/images/sts_top_final.png`) from run 33's; the placement picture
+`doc/images/sts_top_place.png` is still run 30's. Macros are grey,
+standard cells coloured by unit, fill left out.
 
-The design at this commit is **not signed off**. Run 30 signed off both
-levels at f8fe9ab (one uninterrupted `make -j2 signoff THREADS=8` from an
-empty build folder, SIGNOFF PASS at both levels and all nine own checks,
-runs record 24), but that layout holds the RTL before the insert band mend
-(2f83a86), so it no longer matches the RTL here. Run 31 rebuilt both levels
-from the mended RTL at 80aa4ea; its lane failed electrical on 14
-scan-enable pins at FF, and its top's flow missed setup and hold (runs
-record 25). Run 32 continued on run 31's build: the lane's slew round
-(`make lane-fix`) moved the two drivers and routed their nets again, and
-the lane gave **SIGNOFF PASS** at e3ac1be (29 checks passed). Its timing
-views changed by about 0.4 ps, so the top was laid out again at
-8d72118 with a changed closure round and split command and event port
-nets. Run 32's top reached its swap round (setup +5.4 ps at SS, hold -8.2
-ps at SS on one endpoint, +6.6 ps at FF, after -73.1 ps routed with 2
-router markers) and was stopped before its closure round, so the top has
-no final database or sign-off of the mended RTL (runs record 26).
+The design at this commit is signed off at both levels on the mended RTL
+by run 33 (runs record 27): one `make -j2 signoff THREADS=8` at 00329b5 on
+the build folder of runs 31 to 33 gave **SIGNOFF PASS** for `sts_lane`
+(29 checks passed) and **SIGNOFF PASS** for `sts_top` (30 checks passed), with seven own checks PASS and the two stage-margin checks OPEN on their listed misses, and
+`make handoff THREADS=8` gave HANDOFF PASS with HANDOFF REFERENCE PASS in
+both modes at both levels. The stages behind it come from three runs on
+that folder: the lane to its swap round from run 31 (80aa4ea), the lane's
+slew round, final stage and views from run 32 (e3ac1be), the top from
+synthesis to its swap round from run 32 (8d72118), and the top's closure
+round (bc41d9d), the new mend stage and the final stage (00329b5) from run
+33. No single run from an empty build folder has produced this layout; a
+rebuild from an empty folder takes longer than one working session on this
+machine. Run 30 signed off both levels at f8fe9ab from an empty build
+folder (runs record 24), on the RTL before the insert band mend (2f83a86).
 
 The path to run 30 is in `runs/`: release 1.0 (commit 5c02039, runs record
 16), whose top failed on overflowing channels, then the channel budget and
@@ -61,67 +58,64 @@ lane's abstract and timing views, so those figures are estimates. Run 30
 the same databases as lane run 27 (which repeats run 16) and top run 29, so
 a figure named by run 16, 27 or 29 below is also run 30's, and its
 sign-off figures are the ones in `runs/signoff.csv`. Those figures are of
-the RTL before the band mend. A figure that names run 31 is of the mended
-RTL here (`make -j2 signoff THREADS=8` at 80aa4ea, stopped in the top's
-flow).
+the RTL before the band mend. A figure that names run 31, 32 or 33 is of
+the mended RTL here: run 33's sign-off figures are those of the signed-off
+layout at this commit, and runs 31 and 32 made the stages that it builds
+on (see above).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 900 MHz (1.111 ns) | sign-off: setup +15.8 ps at SS, hold +8.1 ps at FF, 31,898 timed endpoints | run 16, 6ef795f |
 | | | flow: +15.1 ps at global route, -15.8 ps routed before the ECO, +15.8 ps after 63 threshold swaps | run 16 |
 | | | mended RTL: sign-off setup +14.8 ps at SS, hold +9.1 ps at FF, 31,898 timed endpoints (SIGNOFF PASS); flow +2.7 ps at global route, -20.7 ps routed, +15.2 ps after 99 threshold swaps (run 31), +14.8 ps after the slew round (run 32) | run 32, e3ac1be (stages to the swap round from run 31, 80aa4ea) |
-| core clock, top | 900 MHz | sign-off: setup +4.8 ps at SS (`cmd_data[87]` into `u_cmd_router/held_lane[6]`), hold +4.6 ps at SS (`feed_in_tdata[266]` into the first rank), +10.0 ps at TT and +7.7 ps at FF, both modes, 22,216 timed endpoints; flow: setup +10.1 ps at global route, -31.0 ps routed, +5.0 ps after 62 threshold swaps, +4.8 ps after the closure round | run 29, 436c632 |
+| core clock, top | 900 MHz | mended RTL, sign-off: setup +4.8 ps and hold +6.2 ps, the worst of both modes at SS, TT and FF, 22,216 timed endpoints, 8 exceptions (SIGNOFF PASS); flat timing of both netlists (own check): setup +4.8 ps at SS, hold +8.7 ps at SS and +6.2 ps at FF in function mode; flow: +1.0 ps at placement, +33.3 ps after the tree, +10.8 ps at global route, -73.1 ps routed, +5.4 ps after 44 threshold swaps (run 32), +4.7 ps after the closure round and +4.8 ps after the mend stage, hold +8.7 ps at SS and +6.6 ps at FF (run 33) | run 33, 00329b5 (stages to the swap round from run 32, 8d72118) |
+| | | RTL before the band mend, sign-off: setup +4.8 ps at SS (`cmd_data[87]` into `u_cmd_router/held_lane[6]`), hold +4.6 ps at SS (`feed_in_tdata[266]` into the first rank), +10.0 ps at TT and +7.7 ps at FF, both modes, 22,216 timed endpoints; flow: setup +10.1 ps at global route, -31.0 ps routed, +5.0 ps after 62 threshold swaps, +4.8 ps after the closure round | run 29, 436c632 |
 | | | mended RTL, flow only: setup +1.6 ps at global route, -33.9 ps routed, +5.1 ps after 85 threshold swaps, -10.1 ps after the closure round; hold -2.3 ps at FF | run 31, 80aa4ea |
-| | | mended RTL with split port trees, flow only, stopped before the closure round: setup +1.0 ps at placement, +33.3 ps after the tree, +10.8 ps at global route, -73.1 ps routed, +5.4 ps after 44 threshold swaps; hold -8.2 ps at SS on one endpoint, +6.6 ps at FF | run 32, 8d72118 |
 | | | run 28 for comparison: setup +1.7 ps at SS, hold +6.2 ps at SS and +3.5 ps at FF | run 28, d341d72 |
 | | | run 26b for comparison: setup +5.2 ps at SS, hold +9.1 ps at SS, +11.7 ps at TT, +4.3 ps at FF | run 26b, flow of 769533b (cd46080) |
 | heap depth | 6 levels planned, 5 accepted | 5 levels, 341 orders a side | run 01, 2bfde7b |
 | lane cells | 26,000 estimated; sign-off counts synthesized cells against 1.5 times the plan | 46,691 synthesized (run 31: 46,633); 45,842 placed, 53,203 after the tree, 56,533 routed with 2,945 scan-hop delay cells | run 16 |
-| top cells | 14,000 estimated, same rule | 20,117 synthesized; 25,855 placed, 32,255 after the tree, 33,062 routed, 33,111 after the closure round (run 28: 32,059, 32,934, 32,976) | run 29 |
+| top cells | 14,000 estimated, same rule | mended RTL: 26,089 placed, 32,483 after the tree, 33,249 routed (run 32), 33,283 after the closure round and 33,284 after the mend stage (run 33); RTL before the band mend: 20,117 synthesized; 25,855 placed, 32,255 after the tree, 33,062 routed, 33,111 after the closure round (run 28: 32,059, 32,934, 32,976) | runs 32 and 33; run 29 |
 | SRAM macros | 80 | 48 (6 a lane), from the heap depth | run 01 |
 | throughput | 450 M operations/s a side | lane bench `side_mops` 450.5 (1,001 commands in 2,000 cycles); top bench sustained 448.9 M/s, counted over the last 1,536 cycles of each of 16 windows of 2,048 (12,256 commands in 24,576 cycles, `+window=2048`). The top's credit lets commands through in runs of 7 cycles with 7-cycle gaps, so a window's count depends on where its ends fall by up to 7 commands. The top bench's own `side_mops` of 457.1 also counts each window's start, while the offered side's empty queue takes a command every cycle | run 16; top bench at 554611b |
 | trigger latency | at most 6 cycles | `trigger_cycles` 5 (lane bench) | run 16 |
 | lane outline | at most 25,450 um2 | die 188.514 x 135.000 um (25,449 um2), core 187.434 x 133.920 um fixed in the floorplan | run 16 |
 | top outline | at most 248,601 um2, channels at most 12 um | die 813.312 x 305.664 um (248,600 um2), channels 11.934 and 11.880 um | run 17 |
-| channel use (R8) | the channels route | 8 overflowing gcells at global route (run 28: 7; run 20: 951); detailed route from 10,518 to 0 violations in 18 passes (43 min 5 s on 8 threads), and 0 after the closure round's new route of 66 nets | run 29 |
+| channel use (R8) | the channels route | mended RTL: 35 overflowing gcells at global route, all in channel N; detailed route from 10,903 to 2 markers in 63 passes (run 32), 2 after the closure round, 0 after the mend stage (run 33); before the mend: 8 overflowing gcells at global route (run 28: 7; run 20: 951); detailed route from 10,518 to 0 violations in 18 passes (43 min 5 s on 8 threads), and 0 after the closure round's new route of 66 nets | runs 32 and 33; run 29 |
 | SLVT share | at most 28% of cells a level | lane 1.6%, top 1.0% | run 16; run 29 |
 | clock tree, lane | the project's own | port skew 28.2 ps at SS (at most 55.6), clock slew 41.1 ps at TT (at most 60); mended RTL: port skew 29.1 ps at SS, clock slew 58.1 ps at TT | run 16; run 32 |
-| clock tree, top | the project's own, port registers within 5% of the period of their mean | sign-off: `core_clk` 48.1 ps at SS, 40.9 ps at TT, 36.4 ps at FF against 55.55 (`u_rel_merge/g_pair[3].u_node.skid_data[5]`, 0 of 169 over); `feed_clk` 21.5, 27.0 and 32.5 ps against 62.05; clock slew 58.6 ps at TT (at most 60); run 28: `core_clk` 58.7 ps at SS, 16 over | run 29; run 28 |
+| clock tree, top | the project's own, port registers within 5% of the period of their mean | mended RTL, sign-off: port skew 52.4 ps (the worst of the clocks and corners) against 55.55, clock slew 36.0 ps (run 33); before the mend, sign-off: `core_clk` 48.1 ps at SS, 40.9 ps at TT, 36.4 ps at FF against 55.55 (`u_rel_merge/g_pair[3].u_node.skid_data[5]`, 0 of 169 over); `feed_clk` 21.5, 27.0 and 32.5 ps against 62.05; clock slew 58.6 ps at TT (at most 60); run 28: `core_clk` 58.7 ps at SS, 16 over | run 33; run 29; run 28 |
 | power, lane | with the specified macro powers | 40.09 mW at SS on the sustained workload; mended RTL 40.10 mW | run 16; run 32 |
-| power, top | each lane at its own run's power | 336.96 mW, of which the eight lanes count 320.7 mW (run 28: 336.8 mW) | run 29 |
-| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | lane 0.35% VDD, 0.39% VSS (mended RTL, run 32: 0.677% VDD at a scan hop cell); top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 16; run 29 |
-| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | lane PASS; top PASS on the fit of run 26b (M7 C +4.0%, 375 nets; M5 C +3.5%; M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
-| stage margins | each stage within its recorded margin of the routed WNS before repair | **missed**, listed in `signoff/pending`: lane tree 37.3 ps against 35 and global route 23.4 ps against 15 (placement 47.4 against 60), from -20.7 ps routed (run 31); top placement 74.1 ps, tree 106.4 ps and global route 83.9 ps, from -73.1 ps routed (run 32; run 31: 49.9, 49.1 and 35.5 ps from -33.9 ps) | run 31; run 32, 8d72118 |
+| power, top | each lane at its own run's power | mended RTL 337.02 mW (run 33); before: 336.96 mW, of which the eight lanes count 320.7 mW (run 28: 336.8 mW) | run 33; run 29 |
+| static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | mended RTL: top VDD 1.61%, VSS 1.36% (sign-off, run 33); lane 0.35% VDD, 0.39% VSS (mended RTL, run 32: 0.677% VDD at a scan hop cell); top VDD 1.609% (10.1 mV, at `u_lane2`), VSS 1.594% (10.0 mV, at `feed_clk_tap_S1_gate24` in channel S); run 27 VSS 1.81% at the BUFx4 stages beside that gate | run 33; run 16; run 29 |
+| RC correlation | C within 8%, R within 12% of OpenRCX, M2 to the top layer | mended RTL: lane PASS, top PASS (M5 C +7.4%, 539 nets; M7 C +2.9%; M3 C -2.7%) on run 33's final databases; before: top PASS on the fit of run 26b (M7 C +4.0%, 375 nets; M5 C +3.5%; M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` in run 33's `make -j2 signoff`; run 29 |
+| stage margins | each stage within its recorded margin of the routed WNS before repair | **missed**, listed in `signoff/pending`: lane tree 37.3 ps against 35 and global route 23.4 ps against 15 (placement 47.4 against 60), from -20.7 ps routed (run 31); top placement 74.1 ps, tree 106.4 ps and global route 83.9 ps, from -73.1 ps routed (run 32; run 31: 49.9, 49.1 and 35.5 ps from -33.9 ps) | run 31; run 32, 8d72118; OPEN in run 33's `make -j2 signoff` |
 | coverage | 90% of lines and branches | lane 99.4% lines, 99.2% branches; top 98.8% lines, 98.7% branches | run 16; 3632f72 |
-| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 | run 16; run 17 |
-| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | RTL before the band mend: lane SIGNOFF PASS, 29 checks passed; top SIGNOFF PASS, 30 checks passed; all nine own checks PASS. Mended RTL: lane SIGNOFF FAIL in run 31 (electrical, 14 scan-enable pins over 320 ps at FF, worst 332.8 ps), **lane SIGNOFF PASS** after the slew round, 29 checks passed, worst slew pin 316.5 ps at SS (run 32, not one uninterrupted `make` run: the stages to the swap round are run 31's); **top not signed off**: run 32's top was stopped after its swap round (setup +5.4 ps, hold -8.2 ps at SS) | run 30, f8fe9ab; run 31, 80aa4ea; run 32, e3ac1be and 8d72118 |
+| mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 18 of 20; top 29 of 30 and 17 of 20 (both also in run 33) | run 16; run 17; run 33 |
+| sign-off | SIGNOFF PASS at both levels in one `make -j2 signoff` | mended RTL: `make -j2 signoff THREADS=8` gave **SIGNOFF PASS** for `sts_lane` (29 checks passed) and `sts_top` (30 checks passed), seven own checks PASS and the two stage-margin checks OPEN on their listed misses; its stages come from runs 31 to 33 on one build folder, not from an empty one. RTL before the band mend: lane and top SIGNOFF PASS from an empty build folder, all nine own checks PASS (run 30) | run 33, 00329b5; run 30, f8fe9ab |
 
 ## Open work
 
-- The mended RTL is signed off at the lane only. Run 32's top stands in
-  run 31's build folder after its swap round, with 2 router markers (shorts
-  on M6 of `u_evt_broadcast/net16099`) and hold -8.2 ps at SS on one
-  endpoint; its closure round (`make top-final`), the top's sign-off, the
-  top's own checks, the flat-timing check and `make handoff` as a whole
-  have not run on the mended RTL. Its routed WNS before repair, -73.1 ps on
-  a reset path from `u_reset_sync/core_reset_n` into
-  `u_evt_broadcast/discard_count[8]`, is 39 ps worse than run 31's, and
-  global route overflowed 35 gcells in channel N against 7; the split port
-  trees along the north edge are the likely cause, not yet shown.
+- The signed-off layout of the mended RTL was built over three runs on one
+  build folder (runs 31 to 33, see above); a rebuild of both levels from
+  an empty folder has not run on it, and takes longer than one working
+  session here. `make ci` and `make own-check-faults` have not run at
+  these commits.
+- Thin margins in run 33's sign-off of the top: setup +4.8 ps, hold +6.2 ps and port skew 52.4 ps against 55.55; the RC
+  correlation's M5 capacitance is +7.4% against 8%.
+
+- The closure round (`make top-fix`) strips a marker net's wires but does
+  not make the net anew, so its global route keeps the old guide and the
+  router meets the same place (run 33: 2 markers before and after it). The
+  mend stage after it now takes those nets; the round itself was left as
+  it is, since a change there reruns it.
 - The top's port registers on the N0 port tap (`u_cmd_router/held_lane[*]`,
-  `u_evt_broadcast/held_lane[*]` and their neighbours) are clocked 50 to 55
-  ps after their clock's mean, at the edge of the port-skew limit (55.55
-  ps), and the paths into them need that lateness for setup: on run 31's
-  top, pulling a `u_cmd_router/held_lane` register in cost 20 to 26 ps of
-  setup. The closure round now moves a register only within its setup and
-  hold floors; on run 31's top that left the farthest register at 1.02 of
-  the limit after the route (trial 6, runs record 26). Placement now splits
-  the command and event ports' buffer trees at 60 um, whose longest nets
-  had carried 83 and 94 ps of extracted wire delay. On run 32's swap-round
-  extraction the `u_cmd_router/held_lane[*]` inputs have 28.2 to 44.9 ps of
-  setup at SS and `u_evt_broadcast/held_lane[*]` 34.2 to 72.8 ps (run 31:
-  about 5 ps), about what a move up one branch level costs; the closure
-  round has not yet run on it.
+  `u_evt_broadcast/held_lane[*]`) were clocked 50 to 55 ps after their
+  clock's mean in run 31, at the edge of the port-skew limit (55.55 ps).
+  With the port trees split at 60 um (run 32) their inputs have 28 to 73 ps
+  of setup, and in run 33 the closure round had no `core_clk` port register
+  to move; the farthest on the flow's count is the first stage of the
+  `feed_clk` reset synchronizer, which the sign-off does not count.
 - The lane's slew round needs about an hour a router run: the router
   takes up every net's guide on the routed lane (995 markers in its first
   pass for 2 moved drivers), and in run 32 it ran twice, since the first
@@ -129,10 +123,13 @@ flow).
   again with that cell's nets stripped (`flow/access_retry.sh`).
 - Stage margins, judged against the routed WNS before repair: the tree
   misses its 35 ps and global route its 15 ps at the lane (run 31), and
-  all three stages miss at run 32's top (listed in `signoff/pending`). The placement estimate reads the wire delay
-  of long nets on M2 and M3 about 2.7 times short of the extraction
-  although the RC correlation passes on every layer (runs record 23); the
-  cause of the rest of the gap has not been traced.
+  all three stages miss at run 32's top (listed in `signoff/pending`). The
+  placement estimate reads the wire delay of long nets on M2 and M3 about
+  2.7 times short of the extraction although the RC correlation passes on
+  every layer (runs record 23). Run 32's routed worst path is on the core
+  reset tree, whose two long wires read 63.5 and 54.2 ps at global route
+  and 83.2 and 82.1 ps extracted (runs record 27); no flow change has
+  closed the gap.
 - The flow's list of port registers takes in the three reset synchronizers'
   first stages, which sign-off does not count (171, 1,742 and 69 registers
   against 169, 1,741 and 67 in run 29). A filter on unclocked path ends
@@ -202,9 +199,10 @@ Other targets:
 | `make lane-place`, `lane-cts`, `lane-groute`, `lane-route`, `lane-final` | lane stages in `build/sts_lane/` |
 | `make lane-eco`, `top-eco` | threshold swaps on the routed lane or top, without new wires |
 | `make lane-fix` | slew round on the lane after its swap round: the driver of each net with a pin over the slew limit moved to the centre of its loads, no cell added, and its nets routed again; on DRT-1231 the round runs again with that pin's cell's nets stripped, up to three runs (`flow/access_retry.sh`); `lane-final` starts from it |
-| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch while setup and hold keep their floors), hold cells on each endpoint's hold path ahead of any join with a longer setup path, slew buffers on an estimate with the extracted wire's resistance and sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets, with the same retry on DRT-1231; `top-final` starts from it |
+| `make top-fix` | closure round on the top after its swap round: port-register skew (tree-cell flavour, then a late register's clock pin moved up its own branch while setup and hold keep their floors), hold cells on each endpoint's hold path ahead of any join with a longer setup path, slew buffers on an estimate with the extracted wire's resistance and sized back to the setup margin, and a new route of the nets that they change and of the router's marker nets, with the same retry on DRT-1231; `top-mend` starts from it |
+| `make top-mend` | last mends on the closure round's database: a pin over the slew limit gets its driver's faster flavour, or a buffer halfway along its net where the driver has none (a lane's output); each router marker gets a blockage over its box and its nets are made anew, so that the global router routes them again, with their new guides widened by one gcell; the same retry on DRT-1231; `top-final` starts from it |
 | `make lane-views` | the lane's abstract LEF and one Liberty view a corner |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | top stages in `build/sts_top/` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-mend`, `top-final` | top stages in `build/sts_top/` |
 | `make lane-scan-shift`, `top-scan-shift` | scan shift simulation of every chain of a level, on its final netlist |
 | `make lane-reset-xcheck`, `top-reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
 | `make flat-timing` | both levels' final netlists and SPEF in one `sta` session a corner and mode |
@@ -245,8 +243,14 @@ session with all three corners named `entry[152]`), and
 lane both SDC files passed it with the registers nearest the mean at SS,
 `u_heap_rise/gen_level1[2].slot_value[1]$_DFF_P_/CLK` in function mode and
 `u_ingress/g_side[0].u_side.scrub_handle[4]$_DFFE_PP_/CLK` in shift mode
-(lane files only, at 8d72118); the top's views of the mended RTL have not been
-written, so `make handoff` as a whole has not run on it.
+(lane files only, at 8d72118). On the signed-off layout of run 33,
+`make handoff THREADS=8` at 00329b5 gave HANDOFF PASS, with HANDOFF
+REFERENCE PASS for both SDC files of each level; the top's name
+`u_rel_merge/g_quad[0].u_node.skid_data[112]$_DFF_P_/CLK` for `core_clk`
+in both modes, `u_feed_rank0/skid_beat[350]$_DFF_P_/CLK` (function) and
+`u_feed_rank0/in_tready$_SDFF_PN0_/CLK` (shift) for `feed_clk`, and
+`u_ring_ctrl/request_word[0]$_DFFE_PP_/CLK` for `ring_clk` (runs record
+27).
 
 | view | lane (`sts_lane`) | top (`sts_top`) | rests on |
 |---|---|---|---|
@@ -318,6 +322,6 @@ The project's own checks beside the sign-off command are below. Each passed agai
 | scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 29 |
 | four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 29 |
 | flat timing | PASS in both modes at both corners with the SDC of 1dea219: slow func setup +4.8 ps, hold +4.6 ps; fast func hold +7.7 ps; slow shift hold +24.8 ps, fast shift hold +7.7 ps. With the SDC that built run 29 it failed at slow func (setup -9.8 ps, `cmd_data[87]` into `u_cmd_router/held_lane[6]`): the flat session took a lane register as the port reference, about 95 ps after the top's mean (runs record 23). Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 29 (at 436c632, then with its own `FLAT_DIR` at 1dea219) |
-| RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` on run 29 |
+| RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` in run 33's `make -j2 signoff`; run 29 |
 | stage margins | against the routed WNS before repair: lane OPEN (tree 37.3 ps against 35, global route 23.4 against 15, both listed in `signoff/pending`); top OPEN (placement 74.1 ps, tree 106.4 ps, global route 83.9 ps, all listed). Against the final WNS, which the check read before, both levels passed in run 30 | `make lane-stage-margins` on run 32's lane; `scripts/stage_margins.py` on run 32's top summaries, with the pending rows of this commit |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 30 (f8fe9ab); 6669887 |
