@@ -314,14 +314,14 @@ caught 26 of 30 and 18 of 20; their survivors have not been read.
 | generation clear counter | counter not reset | the clear continues through reset and covers every row |
 | heap clear end | clear stops at row 247 | the 64-row memories are cleared several times over |
 
-The project's own checks beside the sign-off command are below. Each passed again, with the same figures, as part of run 30's `make -j2 signoff` at f8fe9ab (runs record 24), on the RTL before the band mend. Run 31 was stopped before its own checks. On run 32's signed-off lane the four lane checks ran at 8d72118 (`make lane-scan-shift lane-reset-xcheck lane-rc-correlation lane-stage-margins`): scan shift PASS on 4 chains of 1,829, 1,829, 1,829 and 1,828 flops, reset PASS, RC correlation PASS (M2 to M6, C within -2.7% to +3.9%), stage margins OPEN on the listed misses. The top's and the flat checks have not run on the mended RTL:
+The table below gives the results of run 33's `make -j2 signoff THREADS=8` at 00329b5 on the signed-off layout (runs record 27); the bad-input row, which that target does not run, names its own run:
 
 | check | result | run |
 |---|---|---|
-| scan shift, lane | PASS, 4 chains | `make lane-scan-shift` on run 27's lane (run 29's session) |
-| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` on run 29 |
-| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck`, `top-reset-xcheck` on run 29 |
-| flat timing | PASS in both modes at both corners with the SDC of 1dea219: slow func setup +4.8 ps, hold +4.6 ps; fast func hold +7.7 ps; slow shift hold +24.8 ps, fast shift hold +7.7 ps. With the SDC that built run 29 it failed at slow func (setup -9.8 ps, `cmd_data[87]` into `u_cmd_router/held_lane[6]`): the flat session took a lane register as the port reference, about 95 ps after the top's mean (runs record 23). Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` on run 29 (at 436c632, then with its own `FLAT_DIR` at 1dea219) |
-| RC correlation | lane PASS; top PASS (M7 C +4.0%, M3 C -2.2%) | `make lane-rc-correlation` and `make top-rc-correlation` in run 33's `make -j2 signoff`; run 29 |
-| stage margins | against the routed WNS before repair: lane OPEN (tree 37.3 ps against 35, global route 23.4 against 15, both listed in `signoff/pending`); top OPEN (placement 74.1 ps, tree 106.4 ps, global route 83.9 ps, all listed). Against the final WNS, which the check read before, both levels passed in run 30 | `make lane-stage-margins` on run 32's lane; `scripts/stage_margins.py` on run 32's top summaries, with the pending rows of this commit |
+| scan shift, lane | PASS, 4 chains of 1,829, 1,829, 1,829 and 1,828 flops, all 7,315 scan flops on a chain | `make lane-scan-shift` on run 32's lane (`final.v`), in run 33's `make -j2 signoff` |
+| scan shift, top | PASS, 8 chains, 63,309 scan flops | `make top-scan-shift` in run 33's `make -j2 signoff` |
+| four-state reset | PASS for the lane and the top, RTL and synthesized netlists | `make lane-reset-xcheck` and `make top-reset-xcheck` in run 33's `make -j2 signoff` |
+| flat timing | PASS in both modes at both corners, with parasitics on every driver that has loads: slow func setup +4.8 ps, hold +8.7 ps; slow shift hold +19.5 ps; fast func hold +6.2 ps; fast shift hold +6.2 ps. Function sessions take SI pins off timing where SE is held at 0, and fail if any is not | `make flat-timing` in run 33's `make -j2 signoff` |
+| RC correlation | lane PASS (M2 to M6, C within -2.7% to +3.9%); top PASS (M5 C +7.4% on 539 nets, M3 C -2.7%, M7 C +2.9%), every R within 0.1% | `make lane-rc-correlation` and `make top-rc-correlation` in run 33's `make -j2 signoff` |
+| stage margins | against the routed WNS before repair: lane OPEN (tree 37.3 ps against 35, global route 23.4 against 15, both listed in `signoff/pending`); top OPEN (placement 74.1 ps, tree 106.4 ps, global route 83.9 ps, all listed) | `make lane-stage-margins` and `make top-stage-margins` in run 33's `make -j2 signoff` |
 | bad inputs | each script fails on its own bad input (`make own-check-faults`, `make correlation-check-faults`), the flat-timing case with `scan_en` free among them | `make own-check-faults` on run 30 (f8fe9ab); 6669887 |
