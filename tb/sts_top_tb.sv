@@ -2055,7 +2055,17 @@ module sts_top_tb;
     frame_t reply;
     int     beats;
     int     loss;
+    int     stale_lane;
     bring_up(8'hff, 1'b1);
+
+    // Before the first reset, one handle in every row of both generation
+    // tables of one lane is cancelled, at each nibble position in turn, so
+    // that every row holds a generation other than 0 when the reset comes.
+    stale_lane = $urandom % 8;
+    for (int row = 0; row < 256; row++)
+      for (int side = 0; side < 2; side++)
+        cancel(stale_lane, side, 8 * row + row % 8);
+
     feed_valid_pct  = 80;
     feed_ready_pct  = 80;
     rel_ready_pct   = 70;
@@ -2131,6 +2141,16 @@ module sts_top_tb;
       core_tick(60);
       if (pending_releases() != 0 || lane_live[1] != 0)
         fail("order released by an event from before the core reset");
+
+      // the reset clears every generation to 0: each handle cancelled before
+      // it is released live with generation 0
+      if (round == 0) begin
+        for (int row = 0; row < 256; row++)
+          for (int side = 0; side < 2; side++)
+            insert(stale_lane, side, 8 * row + row % 8, 1000 + row);
+        event_at(stale_lane, 2000);
+        event_at(stale_lane, 0);
+      end
       event_at(1, 2000);
       event_at(1, 0);
       drain();

@@ -607,6 +607,15 @@ def case_reset():
         case.label(1 + number)
         case.start(base)
         case.ready(mode)
+
+        # one handle in every row of both generation tables, at each nibble
+        # position in turn, so that every row holds a generation other than 0
+        # when the reset comes
+        stale = [8 * row + row % 8 for row in range(256)]
+        for handle in stale:
+            case.cancel(RISE, handle)
+            case.cancel(FALL, handle)
+
         for index in range(30):
             case.insert(RISE, index, base + 100 + index % 7)
             case.insert(FALL, index, base + 200 - index % 5)
@@ -633,6 +642,14 @@ def case_reset():
         case.sync()
         case.read(4)
         case.read(7)
+
+        # the reset cleared every generation to 0, so each handle is released
+        # live with generation 0
+        for handle in stale:
+            case.insert(RISE, handle, base + 20)
+            case.insert(FALL, handle, base + 80)
+        case.event(base + 50)
+        case.sync()
 
     case.finish()
     return case
