@@ -296,7 +296,11 @@ The top bench's `order` run fills every side to 341 orders, checks both
 refusals, waits for the scrub to return every stale copy and bounds the
 release merge's wait; `backpressure` offers commands to sides stalled on
 release credit and checks that none is lost; `ring` writes alternating
-sequence patterns and reads them back in the releases. The top bench catches
+sequence patterns and reads them back in the releases. Before a core reset,
+the top's `reset_core` run (in one lane) and the lane's `reset` case (in each
+of its three rounds) cancel one handle in every row of both generation
+tables, and after the reset each of those handles must be released live with
+generation 0. The top bench catches
 29 of 30 mutants, and the one survivor (a level-3 address bit of lane 1 held
 at 0) changes only which rows the clear after reset writes, with the same
 empty value.
